@@ -1,0 +1,160 @@
+Ulva-FEC design review
+======================
+
+The architecture plan was reviewed before design work by reviewers who saw only the requirements
+and the plan, and a second review of the plan followed. Each row below is a fault that was shown
+with a concrete case, the fix that the specification now carries (or the reason for none), and
+the test or run that covers it. Bench runs are those of the top-level testbench
+(``tb/ulva_fec_tb.sv``); assertions are named as they stand in the RTL.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Block B's first phase 1 read block A's totals and state; A's zero syndrome stopped B at
+       once and B was sent A's bits. Cap 0 always did this, and after a core reset the first
+       block read uninitialised SRAM.
+     - serious
+     - Every block opens with an init pass that writes the totals from the channel half. The
+       phase 1 with t = 0 takes c2v_old as 0 and reads no state, and the first polar L sweep
+       takes R as 0. The unload of a block ends before the next block's init pass.
+     - Bench run ``r1`` (back-to-back blocks of one Zc, the first converging; cap 0 for both
+       codes; the first block after a core reset).
+   * - R2
+     - A degree-23 punctured column accumulated in 8 saturating bits flipped its decision, and a
+       v2c of -32 stored magnitude 0 in the 5-bit minima.
+     - serious
+     - Column sums in 11 bits, saturated once when written; channel LLRs, v2c and polar
+       messages clamped to +-31, and a -32 input taken as -31.
+     - Model tests and bench run ``saturation`` (all +31, all -31, -32 inputs, a degree-23
+       column past 127).
+   * - R3
+     - A reset of one domain alone toggled the block-done path, so the pclk side saw a finished
+       block with converged = 0.
+     - serious
+     - The status crossing carries the core reset level; the pclk edge detector is masked in
+       either reset and reloads its reference from the synchronized toggle when a reset ends.
+     - Bench runs ``reset_core`` and ``reset_apb`` (STATUS and BLOCKS unchanged after an odd
+       number of finished blocks).
+   * - R4
+     - With ``rst_n`` asserted between edges and a transfer pending, ``in_ready`` stayed high to
+       the next edge and a beat entered logic in reset.
+     - serious
+     - ``in_ready``, ``job_ready``, ``out_valid`` and ``pready`` are gated after their port
+       registers by the asynchronously asserted synchronizer output.
+     - Bench run ``reset_edge`` on all four interfaces.
+   * - R5
+     - A writer with staging needed more word writes than beats (Zc 120: 208 writes for 195
+       beats), so ``in_ready`` fell inside a block.
+     - serious
+     - The channel half is stored in natural order, one write per beat; phase 2 and the init
+       pass read it through a two-column de-interleave buffer.
+     - Bench check in every run that ``in_ready`` never falls inside a block, with lifting sizes
+       128, 120, 80, 36 and 8 (runs ``workload`` and ``lifting``); RTL assertion in the writer.
+   * - R6
+     - B1's rule has no beat before last for a one-beat block, and a constant compare value
+       leaves no net to re-strap.
+     - serious
+     - Beats-remaining compare across the queued next block against a lead value on kept tie
+       cells behind a wrapper; both revisions' timing is in the interface specification,
+       one-beat blocks included.
+     - Bench run ``lifting`` (one-beat blocks, A0); the B1 bench run on the ECO patch.
+   * - R7
+     - The check-state write holding register overflowed at Zc 64 when the edges of a row's
+       words were interleaved.
+     - serious
+     - Walk row by row and word by word with each word's edges consecutive; a two-entry write
+       queue.
+     - Schedule walk of the model over every lifting size and row count; RTL assertion
+       ``a_write_queue_no_overflow`` in every bench run.
+   * - R8
+     - Polar at N = 1,024: L and R tails met in the totals macro, a full wait per stage cost
+       about 800 cycles, and at N <= 256 a stage read words not yet written.
+     - serious
+     - Stages read in pair order with tails to the totals macro (L) and the channel half (R),
+       a computed wait table at N = 1,024, and at N <= 512 each stage after the previous
+       stage's last write (see S1 and S2).
+     - Bench figure ``polar_iteration_cycles`` against its goal of 704; bench run ``polar``
+       (N = 32, 64, 256, 512) against the model; RTL assertions on read-after-write order and
+       macro port use.
+   * - R9
+     - Two 12-bit rotators of two barrel stages each put about 4,300 signals across a cut
+       through a north macro.
+     - serious
+     - Networks as wide as their data: forward 8 bits, reverse 6 bits; polar sends one
+       pre-combined value each way.
+     - Global-route congestion map of the placed floorplan, committed under ``runs/``.
+   * - R10
+     - The SRAM supply pins are M4 stripes under an M1 to M4 obstruction, and no grid layer
+       reached them.
+     - serious
+     - M5 macro-grid straps across every macro, joined to M6; M8/M9 mesh above.
+     - Flow check for unconnected supplies; sign-off grid, macros and IR drop.
+   * - R11
+     - The plan listed Zc 96 under k = 4 while its rule gives k = 3.
+     - minor
+     - Text corrected.
+     - Schedule walk of the model over every lifting size.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Polar N = 1,024: R stage n-2 put the tail of R column n-1 in the channel half, which L
+       stage n-1 reads for L column n in the same cycles, so a single-port half needed two
+       accesses a cycle.
+     - serious
+     - The tail of R column n-1 goes to the totals macro instead (its own slots), which L
+       stage n-1 reads only after the tail writes, by the wait table.
+     - RTL assertion on macro port use; bench run ``workload`` (polar N = 1,024 against the
+       model).
+   * - S2
+     - Polar: with no wait at N = 512, L stage 7 read word 4 before L stage 8 wrote it; at
+       N = 256 the fixed wait was too short; at N = 1,024 a tail read met a tail write on the
+       totals macro.
+     - serious
+     - At N <= 512 each stage starts after the previous stage's last write. At N = 1,024 the
+       wait before each stage is computed from the pipeline depth (3 cycles before L stage 8
+       and before L stage 9 after R stage 8, for D = 10).
+     - RTL assertion on read-after-write order; bench run ``polar`` against the model.
+   * - S3
+     - B1 lowers ``in_ready`` before the last beat, but no rule said whether that beat is
+       taken.
+     - serious
+     - B1 takes a beat with a ready latency of one cycle; A0's writer holds both rules,
+       selected by the same strapped lead value.
+     - Interface specification, LLR port timing; B1 bench run on the ECO patch.
+   * - S4
+     - After a core reset in mid-block, the source's remaining beats were taken as the next
+       block, shifting every later block.
+     - serious
+     - Sources restart with a descriptor after a core reset; the writer realigns on
+       ``in_last`` and reports a length error for a block whose ``in_last`` disagrees with
+       its count.
+     - Bench runs ``reset_core`` and ``illegal`` (length errors).
+   * - S5
+     - After one domain was reset alone, the core's configuration copy depended on the parity
+       of earlier CONFIG writes.
+     - serious
+     - The core reference takes the inverse of the synchronized toggle after a core reset, so
+       the copy reloads; the pclk toggle flips once when an APB reset ends; ``job_ready`` waits
+       for the reload.
+     - Bench run ``reset_apb`` (odd and even write counts before each reset).

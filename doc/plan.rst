@@ -1,0 +1,272 @@
+Ulva-FEC block plan
+===================
+
+Ulva-FEC (``ulva_fec``) is a flat hard block on ASAP7 that decodes NR base graph 2 LDPC code
+blocks up to lifting size 128 and polar codes up to 1,024 bits. One array of 32 lanes does the
+arithmetic for both codes, with a flooding schedule of two phases per LDPC iteration and an L
+sweep and an R sweep per polar iteration. The core runs on ``clk`` at 909 ps (1.1 GHz at SS,
+0.63 V, 100 C); the APB register file runs on ``pclk`` at 10 ns, asynchronous to the core.
+Revision A0 is the base tapeout with spare cells; B1 is a metal-only change on the A0 database.
+
+The ports, registers and transfer formats are specified in the interface specification of this
+repository. This plan holds the algorithm, the data layout and the implementation.
+
+Data flow
+---------
+
+A job is a 64-bit descriptor on the job port, followed for polar by 16 frozen-mask beats. Its
+channel LLRs arrive on the LLR port, 32 LLRs of 6 bits per beat, in natural order. We keep two
+channel buffers (A and B) as a ping-pong pair:
+
+- The LLR input writer clamps each LLR to +-31 and writes one beat per cycle into the free
+  buffer, in natural order, so it never stalls inside a block. A polar job's frozen mask is
+  written into the same buffer, in cycles without an LLR write.
+- When a buffer holds a complete block, the decoder engine takes it. Every block opens with an
+  init pass, then iterates, then unloads its hard decisions to the output packer.
+- The output packer sends the information bits in 64-bit beats followed by one status beat.
+- The buffer is released after the unload, and the writer may then fill it again.
+
+Blocks leave in the order their descriptors arrived.
+
+LDPC decoding
+-------------
+
+Code and sizes
+~~~~~~~~~~~~~~
+
+The code is NR base graph 2 (TS 38.212, Table 5.3.2-3) with lifting size Zc from the NR sets,
+Zc <= 128, and m used rows, 4 <= m <= 42. The used columns are the ten information columns 0 to
+9 and the m parity columns 10 to 9+m, so a block carries N = (10+m) x Zc LLRs, the punctured
+columns 0 and 1 included (the source sends them, normally as 0). A block takes ceil(N/32) beats;
+at Zc = 128 and m = 42 that is 208 beats. Only the edges of rows 0 to m-1 are used. The shift of
+an edge is its table value for the set of Zc, taken modulo Zc.
+
+Number formats
+~~~~~~~~~~~~~~
+
+- Channel LLRs and v2c messages are 6-bit two's complement, clamped to -31..+31.
+- A check row's compressed state is 24 bits per lane: min1 (5 bits), min2 (5 bits), index of
+  min1 (4 bits) and the signs of up to ten v2c messages (10 bits, bit p for the row's edge p).
+- c2v is sign and magnitude, 1+5 bits. Its magnitude is (3 x m) >> 2, with m = min2 for the
+  edge at the index and min1 for the others, so it is at most 23. Its sign is the XOR of the
+  row's signs without the edge's own.
+- A column sum (channel LLR plus every c2v of the column) is accumulated in 11 bits and
+  saturated to -127..+127 when it is written as the 8-bit total.
+- The hard decision of a value is 1 when it is negative.
+
+Iteration
+~~~~~~~~~
+
+Phase 1 (check update) walks the rows. For each edge of row r at column c, each lane forms
+v2c = clamp(total - c2v_old) and folds it into a running min-sum: a magnitude below min1 moves
+min1 to min2 and takes the index, a magnitude below min2 only replaces min2 (ties keep the
+earlier value). The first edge of a row word starts from min1 = its magnitude, min2 = 31 and
+all signs 0. Phase 1 also XORs the hard decisions of the totals into the row syndrome.
+
+Phase 2 (variable update) walks the columns. For each edge it rebuilds c2v from the row's
+state and accumulates it onto the channel LLR. After the column's last edge the total is
+written.
+
+The block runs as follows, with t counting completed iterations:
+
+1. Init pass: every total is set to its channel LLR, and no check state is read.
+2. Phase 1 with c2v_old = 0 when t = 0, else rebuilt from the stored state.
+3. If the syndrome of that phase 1 is zero and early stopping is enabled, the block stops as
+   converged. Otherwise, if t equals the cap, the block stops at the cap, converged only if the
+   syndrome was zero.
+4. Phase 2, then t = t + 1, and back to step 2.
+
+So a clean block stops after no iteration, cap 0 gives the channel's hard decisions, and the
+last phase 1 before a stop at the cap is the syndrome check that the status beat reports. The
+cap is the smaller of the descriptor's cap and the register file's iteration limit.
+
+Interleaved layout and addressing
+---------------------------------
+
+A lifted column of Zc values is stored as k words of L lanes, with k the smallest of 1, 2, 3
+and 4 for which L = Zc/k is an integer of at most 32. Value v of a column sits in word v mod k,
+lane v div k. Zc up to 32 uses k = 1, 36 to 64 use k = 2, 72 and 96 use k = 3, and 80, 88,
+104, 112, 120 and 128 use k = 4. Lanes L to 31 are idle and masked.
+
+For an edge with shift s = q x k + r:
+
+- Phase 1, check word w reads total word (w + r) mod k of column c, and the forward network
+  gives check lane l the value of total lane (l + q + carry) mod L, where carry is 1 when
+  w + r >= k.
+- Phase 2, variable word w reads state word (w - r) mod k of row r, and the reverse network
+  gives variable lane l the c2v of check lane (l - q - borrow) mod L, where borrow is 1 when
+  w < r.
+
+Each cycle therefore reads exactly one word of the totals or of the state, which is the
+conflict-free property of the partly parallel decoder in "Joint graph-decoder design of IRA
+codes on scalable architectures" (Section 4), here taken from the quasi-cyclic structure.
+
+Memory addresses (words):
+
+=============  =================  ==============================
+memory         LDPC address       contents
+=============  =================  ==============================
+channel half   beat number        32 LLRs, natural order
+totals         4c + w             column c, word w (8 bits/lane)
+state          4r + w             row r, word w (24 bits/lane)
+=============  =================  ==============================
+
+Walk order and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Phase 1 walks row by row and, in a row, word by word, with each word's edges on consecutive
+cycles in column order. Phase 2 walks column by column and word by word, with each word's
+edges in row order. The init pass takes one cycle per column word. A phase therefore takes k
+cycles per used edge, and each phase starts after the last write of the phase before it has
+completed. At Zc = 128 with 42 rows (197 edges) a phase is 788 cycles plus the drain, about
+1,600 cycles an iteration.
+
+Phase 1 reads a row word's state once, at its first edge, and writes the new state after its
+last edge. Both use the same single-port state macros, so a two-entry write queue holds a write
+until a cycle without a state read (row degree is 3 to 10). The queue is empty before phase 2
+starts. The reference model walks every lifting size and row count and reports the queue's
+greatest depth.
+
+Phase 2 takes each column's channel values from a two-column de-interleave buffer, which is
+filled from the channel half in natural order one word per cycle, ahead of the walk.
+
+Polar decoding
+--------------
+
+Code
+~~~~
+
+N = 2^n with 5 <= n <= 10, and the encoder is x = u F^{(x)n} with F = [[1, 0], [1, 1]] and no bit
+reversal, as in TS 38.212, Section 5.3.1. The descriptor carries n; the frozen mask marks the
+frozen positions of u. The channel LLRs are the N values of x, natural order.
+
+Factor graph and messages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The graph has columns 0 (u) to n (channel) and stages 0 to n-1, stage s joining column s to
+column s+1 in pairs (i, j = i + 2^s) with bit s of i clear. L messages run toward column 0 and
+R messages toward column n. All messages are 6-bit two's complement clamped to +-31, and
+f(a, b) = sign(a) sign(b) min(|a|, |b|), with sign(0) = +1 (plain min-sum, no scale).
+
+- L column n holds the channel LLRs. R column 0 is +31 for a frozen position and 0 otherwise.
+- L stage s: L[s][i] = f(L[s+1][i], clamp(L[s+1][j] + R[s][j])), and
+  L[s][j] = clamp(f(L[s+1][i], R[s][i]) + L[s+1][j]).
+- R stage s: R[s+1][i] = f(R[s][i], clamp(L[s+1][j] + R[s][j])), and
+  R[s+1][j] = clamp(f(L[s+1][i], R[s][i]) + R[s][j]).
+
+Each lane works on its own node: it forms a = clamp(L + R) and b = f(L, R) of that node, sends
+a to its pair's upper node and b to its lower node, and combines what it receives with its own
+L (L stage) or R (R stage).
+
+Iteration and stop rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An iteration is an L sweep (stages n-1 down to 0) followed by an R sweep (stages 0 up to n-2;
+R column n is never read). The first L sweep of a block takes every R of columns 1 to n-1 as 0.
+The decision of u_i after an L sweep is the hard decision of L[0][i] + R[0][i], so a frozen bit
+always decides 0. With t counting completed iterations:
+
+1. L sweep, giving decisions d_t.
+2. A counter of stable sweeps is cleared when t = 0 or d_t differs from d_(t-1), and is
+   incremented otherwise.
+3. If the counter has reached 2 and early stopping is enabled, the block stops as converged.
+   Otherwise, if t equals the cap, the block stops at the cap, converged only if the counter is
+   2 or more.
+4. R sweep, then t = t + 1, and back to step 1.
+
+Message placement
+~~~~~~~~~~~~~~~~~
+
+Node i is in word i div 32, lane i mod 32, so a column takes P = N/32 words. Memories, with
+addresses in words:
+
+==================  =================================  ==========================
+values              home                               address
+==================  =================================  ==========================
+L column s, 1..n-1  state macro s mod 3                32 (s div 3) + word
+R column s, 1..n-1  state macro (s+2) mod 3            128 + 32 (s div 3) + word
+L column n          channel half                       word
+R column 0          frozen mask in the channel half    224 + word div 2
+decisions, even t   state macro 0                      224 + word
+decisions, odd t    state macro 2                      96 + word
+==================  =================================  ==========================
+
+Each stage then reads two memories and writes a third, one access per macro per cycle. For
+stages 0 to 4 the pair is inside a word and the networks carry the exchange: the forward
+network rotates a by 2^s toward the upper node and the reverse network rotates b by 2^s toward
+the lower node. For stages 5 and up the pair is in words x and x + 2^(s-5) of the same lane,
+read on consecutive cycles.
+
+Stage read order: stages 0 to 4 read words 0 to P-1 in order. A stage s >= 5 reads its pairs in
+order of x, with bit s-5 of x clear, reading x and then x + 2^(s-5). Every word is written D
+cycles after it is read, D being the pipeline depth of a polar stage.
+
+Stage overlap at N = 1,024: a stage starts as soon as the one before has issued its last read,
+plus a wait that the table below gives. The writes of its last D read positions (the tail)
+would meet the next stage's first reads on the same single-port macro, so they go elsewhere:
+
+- the tail of an L column to the totals macro, at address 16s + slot;
+- the tail of an R column s <= n-2 to the free words of the channel half, at 32 + 16s + slot;
+- the tail of R column n-1 to the totals macro, at 192 + slot, because L stage n-1 reads the
+  channel half for L column n at the same time.
+
+The slot is the read position minus (P - D). A stage that reads a column takes each tail word
+from its tail slot. The wait before a stage is the smallest that keeps every read after its
+word's write and keeps tail reads out of the cycles in which the previous stage still writes
+tails. For D = 10 it is 3 cycles before L stage 8 and 3 before L stage 9 when it follows R
+stage 8, and 0 elsewhere, which gives 614 cycles an iteration at N = 1,024; the reference model
+computes the table for the RTL's D. At N <= 512 a stage is not longer than the pipeline, so
+each stage starts after the previous stage's last write and every word goes to its home
+address.
+
+L stage 0 writes no L column 0. It writes the decisions instead, alternating between two banks
+so that the previous sweep's decisions can be read in the same cycles for the stop rule.
+
+Pipeline
+--------
+
+Each phase is at most 10 cycles from SRAM address to write-back: address register at the
+macro, SRAM read, capture register beside the macro, two forward network stages, v2c, running
+min-sum update (one cycle, two 5-bit compares and a select, because at small Zc a row's edges
+arrive on consecutive cycles), state register, write holding register. Phase 2 is the same
+length through c2v, two reverse network stages, accumulate and write. No logic stage is planned
+above 60% of the 909 ps period before placement.
+
+Clocks, resets and modes
+------------------------
+
+==========  ======  ===========  ===============================
+clock       port    period       domain
+==========  ======  ===========  ===============================
+``clk``     clk     909 ps       core
+``pclk``    pclk    10 ns        APB, asynchronous to ``clk``
+==========  ======  ===========  ===============================
+
+Modes are ``func`` and ``shift``; in ``shift`` both ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 10 ns.
+
+``rst_n`` (core) and ``presetn`` (APB) are active low, asserted asynchronously and released
+through a reset synchronizer per domain. Every other flop has a synchronous reset from its
+domain's synchronizer, because ASAP7 scan flops have no asynchronous reset. ``test_mode``
+bypasses the synchronizers in test.
+
+- A core reset alone aborts the current blocks, empties the descriptor queue, drops
+  ``in_ready``, ``job_ready`` and ``out_valid``, and keeps the APB registers.
+- An APB reset alone resets the register file and leaves decoding running.
+- ``in_ready``, ``job_ready``, ``out_valid`` and ``pready`` are gated after their port
+  registers by the synchronizer output, whose assertion is asynchronous, so the edge on which a
+  reset is asserted accepts nothing.
+
+Crossings
+~~~~~~~~~
+
+- Configuration (pclk to clk): the register values are held in the pclk domain and qualified by
+  a toggle that flips on every write to CONFIG and once when an APB reset ends. The core copies
+  the values when the synchronized toggle differs from its reference. After a core reset the
+  reference takes the inverse of the synchronized toggle, so the core reloads its copy whatever
+  the number of earlier writes, and it holds ``job_ready`` low until that copy is loaded.
+- Status (clk to pclk): a block-done toggle through a two-flop synchronizer, qualifying the
+  last block's converged, at-cap and error bits, which are held with it; and the core reset
+  level through a two-flop synchronizer of its own. The pclk-side edge detector is
+  masked while either domain is in reset and reloads its reference from the synchronized toggle
+  when a reset ends, so a reset of one domain never reads as a finished block.

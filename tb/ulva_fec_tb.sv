@@ -1,0 +1,1304 @@
+module ulva_fec_tb;
+
+  // SIZES
+  localparam int JOB_DEPTH  = 4096;     // job-port beats of every loaded case
+  localparam int LLR_DEPTH  = 16384;
+  localparam int OUT_DEPTH  = 4096;
+  localparam int JOB_LIMIT  = 512;      // jobs of every loaded case
+  localparam int SEND_LIMIT = 1024;     // jobs queued in one run
+  localparam int CASE_LIMIT = 16;
+  localparam int NEVER      = 1 << 30;
+
+  // CASES
+  localparam string CASE_DIR           = "tests/cases";
+  localparam string CASE_WORKLOAD      = "workload";
+  localparam string CASE_RESETS        = "lifting_z8";
+  localparam string CASE_ILLEGAL       = "illegal";
+  localparam string CASE_NO_EARLY_STOP = "config_early_stop_0";
+  localparam string CASE_LIMIT_3       = "config_iteration_limit_3";
+  localparam string CASE_LIMIT_DEFAULT = "lifting_z8";
+
+  // REGISTERS
+  localparam logic [11:0] ID_ADDRESS      = 12'h000;
+  localparam logic [11:0] CONFIG_ADDRESS  = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS  = 12'h008;
+  localparam logic [11:0] BLOCKS_ADDRESS  = 12'h00C;
+  localparam logic [11:0] NOCONV_ADDRESS  = 12'h010;
+  localparam logic [11:0] ERRORS_ADDRESS  = 12'h014;
+  localparam logic [11:0] SCRATCH_ADDRESS = 12'h018;
+  localparam logic [31:0] ID_VALUE        = 32'h554C_0100;
+  localparam logic [31:0] CONFIG_RESET    = 32'h0000_3F03;
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         in_valid;
+  logic         in_ready;
+  logic         in_last;
+  logic [191:0] in_data;
+  logic         job_valid;
+  logic         job_ready;
+  logic [63:0]  job_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic         out_last;
+  logic [63:0]  out_data;
+
+  ulva_fec dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_last   (in_last),
+    .in_data   (in_data),
+    .job_valid (job_valid),
+    .job_ready (job_ready),
+    .job_data  (job_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_last  (out_last),
+    .out_data  (out_data)
+  );
+
+  // RUN SETTINGS
+  string       test_name;
+  real         clk_period;
+  real         pclk_period;
+  int unsigned random_state;
+  int          cycle_limit;
+  bit          checking;
+  bit          verbose;
+
+  // CASE STORE
+  logic [63:0]  job_memory [JOB_DEPTH];
+  logic [192:0] llr_memory [LLR_DEPTH];
+  logic [64:0]  out_memory [OUT_DEPTH];
+  int job_fill;
+  int llr_fill;
+  int out_fill;
+
+  int          job_first   [JOB_LIMIT];
+  int          job_beats   [JOB_LIMIT];
+  int          llr_first   [JOB_LIMIT];
+  int          llr_beats   [JOB_LIMIT];   // beats up to and including in_last
+  int          llr_counted [JOB_LIMIT];   // beats that the descriptor asks for
+  int          out_first   [JOB_LIMIT];
+  int          out_beats   [JOB_LIMIT];
+  logic [63:0] job_descriptor [JOB_LIMIT];
+  bit          job_legal   [JOB_LIMIT];
+  bit          job_whole   [JOB_LIMIT];   // legal and without a length error
+  int          jobs_loaded;
+
+  string case_name  [CASE_LIMIT];
+  int    case_first [CASE_LIMIT];
+  int    case_jobs  [CASE_LIMIT];
+  int    cases_loaded;
+
+  // STREAM
+  int send_job [SEND_LIMIT];
+  int send_total;
+  int job_pointer;
+  int job_beat;
+  int llr_pointer;
+  int llr_beat;
+  int out_pointer;
+  int out_beat;
+  int job_stop_at;
+  int llr_stop_at;
+  int out_stop_at;
+  int job_gap_percent;
+  int llr_gap_percent;
+  int out_stall_percent;
+  bit abandon_request;
+
+  int llr_end_cycle [SEND_LIMIT];
+  int status_cycle  [SEND_LIMIT];
+
+  // PORT MONITOR STATE
+  int  cycle_count;
+  int  last_progress;
+  int  legal_descriptors;
+  int  blocks_written;
+  int  segments_taken;
+  int  blocks_filled;
+  int  blocks_unloaded;
+  int  status_count;
+  int  beats_taken;
+  bit  inside_block;
+  bit  out_waiting;
+  logic [64:0] out_waiting_beat;
+  bit  job_disabled_guard;
+
+  // REGISTER FILE EXPECTATIONS
+  int          tally_blocks;
+  int          tally_noconv;
+  int          tally_errors;
+  logic [63:0] tally_last_status;
+  bit          tally_done;
+
+  int apb_up_edges;
+  bit background_done;
+
+  // FAILURE
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (cycle %0d, time %0t)", reason, cycle_count, $time);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    if (percent <= 0)
+      return 0;
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // DESCRIPTOR RULES
+  function automatic bit lifting_size_legal(input int zc);
+    if (zc >= 2 && zc <= 16)
+      return 1;
+    if (zc >= 18 && zc <= 32)
+      return zc % 2 == 0;
+    if (zc >= 36 && zc <= 64)
+      return zc % 4 == 0;
+    if (zc >= 72 && zc <= 128)
+      return zc % 8 == 0;
+    return 0;
+  endfunction
+
+  function automatic bit descriptor_legal(input logic [63:0] descriptor);
+    int size;
+    int rows;
+    size = int'(descriptor[15:8]);
+    rows = int'(descriptor[21:16]);
+    case (descriptor[1:0])
+      2'd0:    return lifting_size_legal(size) && rows >= 4 && rows <= 42;
+      2'd1:    return size >= 5 && size <= 10;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int block_beats(input logic [63:0] descriptor);
+    int values;
+    if (descriptor[1:0] == 2'd1)
+      values = 1 << int'(descriptor[15:8]);
+    else
+      values = (10 + int'(descriptor[21:16])) * int'(descriptor[15:8]);
+    return (values + 31) / 32;
+  endfunction
+
+  // CASE LOADING
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("cannot open %s", path));
+    $fclose(handle);
+  endtask
+
+  // Loads NAME from the case folder and returns its index in the case table.
+  task automatic load_case(input string name, output int index);
+    logic [31:0] lengths [3];
+    string stem;
+    int job_lines;
+    int llr_lines;
+    int out_lines;
+    int job_at;
+    int llr_at;
+    int out_at;
+    int id;
+
+    for (int i = 0; i < cases_loaded; i++)
+      if (case_name[i] == name) begin
+        index = i;
+        return;
+      end
+    if (cases_loaded == CASE_LIMIT)
+      fail("case table full");
+
+    stem = {CASE_DIR, "/", name};
+    foreach (lengths[i])
+      lengths[i] = 32'hFFFF_FFFF;
+    require_file({stem, ".len.hex"});
+    $readmemh({stem, ".len.hex"}, lengths);
+    job_lines = int'(lengths[0]);
+    llr_lines = int'(lengths[1]);
+    out_lines = int'(lengths[2]);
+    if (lengths[2] == 32'hFFFF_FFFF || job_lines < 1 || out_lines < 1)
+      fail($sformatf("%s.len.hex does not give three counts", name));
+    if (job_fill + job_lines > JOB_DEPTH || llr_fill + llr_lines > LLR_DEPTH || out_fill + out_lines > OUT_DEPTH)
+      fail($sformatf("case %s does not fit the bench's store", name));
+
+    require_file({stem, ".job.hex"});
+    require_file({stem, ".out.hex"});
+    $readmemh({stem, ".job.hex"}, job_memory, job_fill, job_fill + job_lines - 1);
+    $readmemh({stem, ".out.hex"}, out_memory, out_fill, out_fill + out_lines - 1);
+    if (llr_lines > 0) begin
+      require_file({stem, ".llr.hex"});
+      $readmemh({stem, ".llr.hex"}, llr_memory, llr_fill, llr_fill + llr_lines - 1);
+    end
+
+    // split the files into jobs
+    index = cases_loaded;
+    case_name[index] = name;
+    case_first[index] = jobs_loaded;
+    job_at = job_fill;
+    llr_at = llr_fill;
+    out_at = out_fill;
+    while (job_at < job_fill + job_lines) begin
+      logic [63:0] descriptor;
+      if (jobs_loaded == JOB_LIMIT)
+        fail("job table full");
+      id = jobs_loaded;
+      descriptor = job_memory[job_at];
+      job_descriptor[id] = descriptor;
+      job_first[id] = job_at;
+      job_beats[id] = descriptor[1:0] == 2'd1 ? 17 : 1;
+      job_legal[id] = descriptor_legal(descriptor);
+      llr_first[id] = llr_at;
+      llr_beats[id] = 0;
+      llr_counted[id] = job_legal[id] ? block_beats(descriptor) : 0;
+      if (job_legal[id]) begin
+        do begin
+          if (llr_at >= llr_fill + llr_lines)
+            fail($sformatf("case %s: LLR file ends inside the block of job %0d", name, id - case_first[index]));
+          llr_beats[id]++;
+          llr_at++;
+        end while (llr_memory[llr_at - 1][192] !== 1'b1);
+      end
+      job_whole[id] = job_legal[id] && llr_beats[id] == llr_counted[id];
+      out_first[id] = out_at;
+      out_beats[id] = 0;
+      do begin
+        if (out_at >= out_fill + out_lines)
+          fail($sformatf("case %s: output file ends inside job %0d", name, id - case_first[index]));
+        out_beats[id]++;
+        out_at++;
+      end while (out_memory[out_at - 1][64] !== 1'b1);
+      job_at += job_beats[id];
+      jobs_loaded++;
+      check_status_against_descriptor(name, id);
+    end
+    if (job_at != job_fill + job_lines || llr_at != llr_fill + llr_lines || out_at != out_fill + out_lines)
+      fail($sformatf("case %s: files hold beats beyond their last job", name));
+
+    case_jobs[index] = jobs_loaded - case_first[index];
+    job_fill += job_lines;
+    llr_fill += llr_lines;
+    out_fill += out_lines;
+    cases_loaded++;
+  endtask
+
+  // The expected status beat must agree with the interface rules for its descriptor.
+  task automatic check_status_against_descriptor(input string name, input int id);
+    logic [63:0] descriptor;
+    logic [63:0] status;
+    int information_bits;
+    int size;
+
+    descriptor = job_descriptor[id];
+    status = out_memory[out_first[id] + out_beats[id] - 1][63:0];
+    size = int'(descriptor[15:8]);
+    information_bits = 0;
+    if (job_whole[id]) begin
+      if (descriptor[1:0] == 2'd0)
+        information_bits = 10 * size;
+      else
+        for (int position = 0; position < (1 << size); position++)
+          if (!job_memory[job_first[id] + 1 + position / 64][position % 64])
+            information_bits++;
+    end
+
+    if (status[15:0] != descriptor[47:32] || status[24] != !job_legal[id]
+        || status[25] != (job_legal[id] && !job_whole[id]) || int'(status[47:32]) != information_bits
+        || status[63:48] != 0 || status[31:27] != 0
+        || out_beats[id] != (information_bits + 63) / 64 + 1
+        || status[26] != (descriptor[1:0] == 2'd1))
+      fail($sformatf("case %s job %0d: expected status %h does not fit descriptor %h (%0d output beats)",
+                     name, id - case_first[cases_loaded], status, descriptor, out_beats[id]));
+  endtask
+
+  function automatic string job_label(input int id);
+    for (int i = cases_loaded - 1; i >= 0; i--)
+      if (id >= case_first[i])
+        return $sformatf("case %s job %0d", case_name[i], id - case_first[i]);
+    return $sformatf("job %0d", id);
+  endfunction
+
+  task automatic queue_job(input int id);
+    if (id < 0)
+      fail("the case holds no block of the kind that this run needs");
+    if (send_total == SEND_LIMIT)
+      fail("send list full");
+    send_job[send_total] = id;
+    llr_end_cycle[send_total] = -1;
+    status_cycle[send_total] = -1;
+    send_total++;
+  endtask
+
+  task automatic queue_case(input string name);
+    int index;
+    load_case(name, index);
+    for (int i = 0; i < case_jobs[index]; i++)
+      queue_job(case_first[index] + i);
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 1'b0;
+    clk_period = 0.909;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts at an odd phase so that its edges do not line up with clk
+  initial begin
+    pclk = 1'b0;
+    pclk_period = 10.0;
+    #(0.37);
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // A core reset abandons every job queued so far, at the next clk edge.
+  always @(negedge rst_n)
+    abandon_request = 1'b1;
+
+  // PORT ENGINE
+  // Drives the three streams and checks every clk edge. The values read here are those before the edge.
+  always @(posedge clk) begin : engine
+    bit   in_taken;
+    bit   job_taken;
+    bit   out_taken;
+    int   id;
+    int   counted;
+    int   unfinished;
+    bit   abandoned;
+    bit   status_shown;
+    bit   in_ready_before;
+    bit   out_valid_before;
+    logic [64:0] expected;
+
+    cycle_count++;
+    if (checking && cycle_count > cycle_limit)
+      fail($sformatf("watchdog: run exceeds %0d cycles", cycle_limit));
+    if (checking && out_pointer < send_total && cycle_count - last_progress > 60000)
+      fail($sformatf("no transfer for 60000 cycles (jobs sent %0d, blocks loaded %0d, outputs done %0d of %0d)",
+                     job_pointer, llr_pointer, out_pointer, send_total));
+
+    abandoned = abandon_request;
+    if (abandon_request) begin
+      abandon_request = 1'b0;
+      job_pointer = send_total;
+      llr_pointer = send_total;
+      out_pointer = send_total;
+      job_beat = 0;
+      llr_beat = 0;
+      out_beat = 0;
+      legal_descriptors = 0;
+      blocks_written = 0;
+      segments_taken = 0;
+      blocks_filled = 0;
+      blocks_unloaded = 0;
+      inside_block = 0;
+      out_waiting = 0;
+    end
+
+    // A port in core reset must offer nothing, and the sources keep presenting their next beats.
+    if (!rst_n) begin
+      assert (!checking || !(in_ready || job_ready || out_valid))
+        else fail($sformatf("clk edge in core reset with in_ready %b job_ready %b out_valid %b",
+                            in_ready, job_ready, out_valid));
+      in_taken = 0;
+      job_taken = 0;
+      out_taken = 0;
+    end else begin
+      in_taken = in_valid && in_ready;
+      job_taken = job_valid && job_ready;
+      out_taken = out_valid && out_ready;
+      if (in_taken || job_taken || out_taken)
+        last_progress = cycle_count;
+      if (verbose && (in_taken || job_taken || out_taken || in_ready != in_ready_before || out_valid != out_valid_before))
+        $display("%0d: in %b%b%b job %b%b out %b%b %h", cycle_count, in_valid, in_ready, in_last,
+                 job_valid, job_ready, out_valid, out_ready, {out_last, out_data});
+
+      // LLR PORT RULES
+      assert (!checking || !inside_block || in_ready)
+        else fail("in_ready fell inside a block");
+      // A buffer counts as free once its status beat is at the port.
+      status_shown = out_valid && out_last && out_pointer < send_total && job_whole[send_job[out_pointer]];
+      assert (!checking || !in_ready || blocks_filled - blocks_unloaded - int'(status_shown) < 2)
+        else fail($sformatf("in_ready high while both channel buffers hold blocks not unloaded (%0d filled, %0d unloaded)",
+                            blocks_filled, blocks_unloaded));
+      assert (!checking || !in_ready || legal_descriptors > segments_taken)
+        else fail("in_ready high before the descriptor of the next block was taken");
+
+      // OUTPUT PORT RULES
+      assert (!checking || !out_waiting || (out_valid && {out_last, out_data} === out_waiting_beat))
+        else fail($sformatf("output beat %h changed before it was taken (now valid %b, %h)",
+                            out_waiting_beat, out_valid, {out_last, out_data}));
+      assert (!checking || !out_valid || out_pointer < send_total)
+        else fail($sformatf("out_valid with no output expected (beat %h)", {out_last, out_data}));
+    end
+
+    in_ready_before = in_ready;
+    out_valid_before = out_valid;
+
+    // JOB PORT
+    unfinished = legal_descriptors - blocks_written;
+    if (job_taken) begin
+      id = send_job[job_pointer];
+      if (job_beat == 0) begin
+        assert (!checking || !job_disabled_guard)
+          else fail("descriptor taken while CONFIG job enable is 0");
+        assert (!checking || unfinished < 2)
+          else fail("descriptor taken while two jobs wait for their LLR beats");
+        if (job_legal[id])
+          legal_descriptors++;
+      end
+      job_beat++;
+      if (job_beat == job_beats[id]) begin
+        job_pointer++;
+        job_beat = 0;
+      end
+    end
+    if (abandoned || !(job_valid && !job_taken)) begin
+      if (job_pointer < send_total && job_pointer < job_stop_at && !chance(job_gap_percent)) begin
+        id = send_job[job_pointer];
+        job_valid <= 1'b1;
+        job_data <= job_memory[job_first[id] + job_beat];
+      end else begin
+        job_valid <= 1'b0;
+        job_data <= 64'(next_random());
+      end
+    end
+
+    // LLR PORT
+    if (in_taken) begin
+      beats_taken++;
+      id = send_job[llr_pointer];
+      counted = llr_counted[id] < llr_beats[id] ? llr_counted[id] : llr_beats[id];
+      inside_block = llr_beat < counted - 1;
+      if (llr_beat == counted - 1)
+        blocks_written++;
+      llr_beat++;
+      if (llr_beat == llr_beats[id]) begin
+        segments_taken++;
+        if (job_whole[id])
+          blocks_filled++;
+        llr_end_cycle[llr_pointer] = cycle_count;
+        llr_pointer++;
+        llr_beat = 0;
+      end
+    end
+    while (llr_pointer < send_total && llr_beats[send_job[llr_pointer]] == 0)
+      llr_pointer++;
+    if (abandoned || !(in_valid && !in_taken)) begin
+      if (llr_pointer < send_total && llr_pointer < llr_stop_at && !chance(llr_gap_percent)) begin
+        id = send_job[llr_pointer];
+        {in_last, in_data} <= llr_memory[llr_first[id] + llr_beat];
+        in_valid <= 1'b1;
+      end else begin
+        in_valid <= 1'b0;
+        in_last <= 1'(next_random());
+        in_data <= {6{next_random()}};
+      end
+    end
+
+    // OUTPUT PORT
+    out_waiting = rst_n && out_valid && !out_ready;
+    out_waiting_beat = {out_last, out_data};
+    if (out_taken && out_pointer < send_total) begin
+      id = send_job[out_pointer];
+      expected = out_memory[out_first[id] + out_beat];
+      assert ({out_last, out_data} === expected)
+        else fail($sformatf("%s output beat %0d: expected %h, seen %h",
+                            job_label(id), out_beat, expected, {out_last, out_data}));
+      out_beat++;
+      if (out_beat == out_beats[id]) begin
+        status_cycle[out_pointer] = cycle_count;
+        status_count++;
+        if (job_whole[id])
+          blocks_unloaded++;
+        tally_blocks++;
+        if (expected[23] && !expected[22])
+          tally_noconv++;
+        if (expected[24] || expected[25])
+          tally_errors++;
+        tally_last_status = expected[63:0];
+        tally_done = 1'b1;
+        out_pointer++;
+        out_beat = 0;
+      end
+    end
+    out_ready <= out_pointer < out_stop_at && !chance(out_stall_percent);
+  end
+
+  // APB MONITOR
+  always @(posedge pclk) begin : apb_monitor
+    if (!presetn) begin
+      apb_up_edges = 0;
+      assert (!checking || !pready)
+        else fail("pready high at a pclk edge in APB reset");
+    end else begin
+      apb_up_edges++;
+      assert (!checking || apb_up_edges <= 8 || pready)
+        else fail("pready low although the APB side is out of reset");
+    end
+  end
+
+  // APB ACCESSES
+  // Returns aborted = 1 when presetn cut the access short.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    int waits;
+    @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= write ? data : 32'(next_random());
+    @(posedge pclk);
+    penable <= 1'b1;
+    waits = 0;
+    aborted = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (pready)
+        break;
+      waits++;
+      if (waits > 16)
+        fail($sformatf("APB access to %h not completed", address));
+    end
+    read_data = prdata;
+    error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (aborted)
+      fail($sformatf("APB write to %h cut by an APB reset", address));
+    if (error)
+      fail($sformatf("pslverr on a write to mapped address %h", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, address, 32'd0, data, error, aborted);
+    if (aborted)
+      fail($sformatf("APB read of %h cut by an APB reset", address));
+    if (error)
+      fail($sformatf("pslverr on a read of mapped address %h", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic apb_expect_unmapped(input logic [11:0] address, input bit write);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    apb_access(write, address, 32'hFFFF_FFFF, data, error, aborted);
+    if (!error)
+      fail($sformatf("no pslverr for unmapped address %h", address));
+    if (!write && data !== 32'd0)
+      fail($sformatf("unmapped address %h reads %h, expected 0", address, data));
+  endtask
+
+  // STATUS as the finished blocks since the last APB reset give it
+  function automatic logic [31:0] expected_status();
+    logic [31:0] value;
+    value = 32'd0;
+    value[1] = tally_last_status[22];
+    value[2] = tally_last_status[23];
+    value[3] = tally_last_status[24] | tally_last_status[25];
+    value[8] = tally_done;
+    return value;
+  endfunction
+
+  // Block-done events reach the register file a few pclk cycles after the status beat.
+  task automatic check_counters(input string what);
+    repeat (8) @(posedge pclk);
+    apb_expect(BLOCKS_ADDRESS, tally_blocks, {what, ", BLOCKS"});
+    apb_expect(NOCONV_ADDRESS, tally_noconv, {what, ", NOCONV"});
+    apb_expect(ERRORS_ADDRESS, tally_errors, {what, ", ERRORS"});
+    apb_expect(STATUS_ADDRESS, expected_status(), {what, ", STATUS"});
+  endtask
+
+  task automatic clear_done();
+    apb_write(STATUS_ADDRESS, 32'h0000_0100);
+    tally_done = 1'b0;
+  endtask
+
+  // WAITING
+  task automatic wait_idle(input int limit);
+    int start;
+    start = cycle_count;
+    while (out_pointer < send_total || llr_pointer < send_total || job_pointer < send_total) begin
+      @(negedge clk);
+      if (cycle_count - start > limit)
+        fail($sformatf("jobs not finished within %0d cycles (jobs sent %0d, blocks loaded %0d, outputs done %0d of %0d)",
+                       limit, job_pointer, llr_pointer, out_pointer, send_total));
+    end
+  endtask
+
+  task automatic wait_status_count(input int count, input int limit);
+    int start;
+    start = cycle_count;
+    while (status_count < count) begin
+      @(negedge clk);
+      if (cycle_count - start > limit)
+        fail($sformatf("%0d blocks not finished within %0d cycles", count, limit));
+    end
+  endtask
+
+  task automatic wait_llr_pointer(input int position, input int beat, input int limit);
+    int start;
+    start = cycle_count;
+    while (llr_pointer < position || (llr_pointer == position && llr_beat < beat)) begin
+      @(negedge clk);
+      if (cycle_count - start > limit)
+        fail($sformatf("LLR beat %0d of queued job %0d not reached within %0d cycles", beat, position, limit));
+    end
+  endtask
+
+  task automatic wait_job_ready(input int limit);
+    int start;
+    start = cycle_count;
+    while (!job_ready) begin
+      @(negedge clk);
+      if (cycle_count - start > limit)
+        fail($sformatf("job_ready not high within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic set_flow(input int job_gap, input int llr_gap, input int out_stall);
+    job_gap_percent = job_gap;
+    llr_gap_percent = llr_gap;
+    out_stall_percent = out_stall;
+  endtask
+
+  task automatic release_holds();
+    job_stop_at = NEVER;
+    llr_stop_at = NEVER;
+    out_stop_at = NEVER;
+  endtask
+
+  // RESETS
+  task automatic core_reset_assert(input real phase);
+    @(posedge clk);
+    #(clk_period * phase);
+    rst_n = 1'b0;
+    #(0.02);
+    if (in_ready || job_ready || out_valid)
+      fail($sformatf("core reset did not drop in_ready %b job_ready %b out_valid %b at once",
+                     in_ready, job_ready, out_valid));
+  endtask
+
+  task automatic core_reset_release(input real phase);
+    @(posedge clk);
+    #(clk_period * phase);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_now();
+    presetn = 1'b0;
+    #(0.02);
+    if (pready)
+      fail("APB reset did not drop pready at once");
+  endtask
+
+  task automatic apb_reset_assert(input real phase);
+    @(posedge pclk);
+    #(pclk_period * phase);
+    apb_reset_now();
+  endtask
+
+  task automatic apb_reset_release(input real phase);
+    @(posedge pclk);
+    #(pclk_period * phase);
+    presetn = 1'b1;
+    tally_blocks = 0;
+    tally_noconv = 0;
+    tally_errors = 0;
+    tally_last_status = 64'd0;
+    tally_done = 1'b0;
+  endtask
+
+  // Polls STATUS bit 0 until it reads the given level.
+  task automatic wait_core_reset_bit(input bit level);
+    logic [31:0] data;
+    for (int i = 0; i < 12; i++) begin
+      apb_read(STATUS_ADDRESS, data);
+      if (data[0] == level)
+        return;
+    end
+    fail($sformatf("STATUS bit 0 did not read %0d", level));
+  endtask
+
+  // FIGURES
+  // Cycles from the last LLR beat taken to the status beat taken, for two caps of one block
+  task automatic measure_pair(input string figure, input string low_cap, input string high_cap);
+    int span [2];
+    int caps [2];
+    for (int i = 0; i < 2; i++) begin
+      int index;
+      int id;
+      int position;
+      logic [63:0] status;
+      load_case(i == 0 ? low_cap : high_cap, index);
+      if (case_jobs[index] != 1)
+        fail($sformatf("case %s should hold one block", case_name[index]));
+      id = case_first[index];
+      wait_idle(300000);
+      repeat (20) @(negedge clk);
+      position = send_total;
+      queue_job(id);
+      wait_idle(300000);
+      status = out_memory[out_first[id] + out_beats[id] - 1][63:0];
+      caps[i] = int'(job_descriptor[id][29:24]);
+      if (!status[23] || int'(status[21:16]) != caps[i])
+        fail($sformatf("case %s does not stop at its cap, so it cannot give a figure", case_name[index]));
+      span[i] = status_cycle[position] - llr_end_cycle[position];
+    end
+    if (caps[1] == caps[0])
+      fail($sformatf("cases %s and %s have equal caps", low_cap, high_cap));
+    $display("FIGURE %s %0.1f", figure, real'(span[1] - span[0]) / real'(caps[1] - caps[0]));
+  endtask
+
+  // CASE CHOICE
+  // The skip-th block without a length error and of at least min_beats LLR beats, or -1
+  function automatic int pick_job(input int index, input int min_beats, input int skip);
+    int left;
+    left = skip;
+    for (int i = 0; i < case_jobs[index]; i++)
+      if (job_whole[case_first[index] + i] && llr_beats[case_first[index] + i] >= min_beats) begin
+        if (left == 0)
+          return case_first[index] + i;
+        left--;
+      end
+    return -1;
+  endfunction
+
+  function automatic int pick_illegal(input int index);
+    for (int i = 0; i < case_jobs[index]; i++)
+      if (!job_legal[case_first[index] + i])
+        return case_first[index] + i;
+    return -1;
+  endfunction
+
+  // True when a block of the case ran past three iterations, so that a limit of 3 would change it.
+  function automatic bit needs_more_than_three(input int index);
+    for (int i = 0; i < case_jobs[index]; i++) begin
+      int id;
+      id = case_first[index] + i;
+      if (int'(out_memory[out_first[id] + out_beats[id] - 1][21:16]) > 3)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // RUNS
+  task automatic run_cases(input string first, input string second = "", input string third = "",
+                           input string fourth = "", input string fifth = "");
+    queue_case(first);
+    if (second != "")
+      queue_case(second);
+    if (third != "")
+      queue_case(third);
+    if (fourth != "")
+      queue_case(fourth);
+    if (fifth != "")
+      queue_case(fifth);
+    wait_idle(400000);
+    check_counters("after the stream");
+  endtask
+
+  task automatic test_workload();
+    int start;
+    real start_ns;
+    start = cycle_count;
+    start_ns = $realtime;
+    queue_case(CASE_WORKLOAD);
+    wait_idle(300000);
+    $display("FIGURE cycles %0d", cycle_count - start);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    check_counters("after the stream");
+    measure_pair("ldpc_iteration_cycles", "figure_ldpc_cap2", "figure_ldpc_cap6");
+    measure_pair("polar_iteration_cycles", "figure_polar_cap2", "figure_polar_cap6");
+  endtask
+
+  task automatic test_backpressure();
+    set_flow(25, 30, 40);
+    run_cases("lifting_z8", "polar_sizes", "lifting_z2", "length", "illegal");
+  endtask
+
+  // Back-to-back blocks, then the same blocks as the first after a core reset. The reset is
+  // shorter than a pclk period, so the pclk side may never see its level.
+  task automatic test_r1();
+    run_cases("r1_back_to_back", "r1_cap0");
+    core_reset_assert(0.5);
+    repeat (6) @(posedge clk);
+    core_reset_release(0.3);
+    run_cases("r1_back_to_back");
+  endtask
+
+  task automatic test_apb();
+    int index;
+    int position;
+    int id;
+    bit outcome [8];
+    logic [31:0] data;
+
+    // reset values and the register map
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID");
+    apb_expect(CONFIG_ADDRESS, CONFIG_RESET, "CONFIG reset value");
+    apb_expect(STATUS_ADDRESS, 32'd0, "STATUS reset value");
+    apb_expect(BLOCKS_ADDRESS, 32'd0, "BLOCKS reset value");
+    apb_expect(NOCONV_ADDRESS, 32'd0, "NOCONV reset value");
+    apb_expect(ERRORS_ADDRESS, 32'd0, "ERRORS reset value");
+    apb_expect(SCRATCH_ADDRESS, 32'd0, "SCRATCH reset value");
+    apb_write(SCRATCH_ADDRESS, 32'hA5A5_5A5A);
+    apb_expect(SCRATCH_ADDRESS, 32'hA5A5_5A5A, "SCRATCH");
+    apb_write(SCRATCH_ADDRESS, 32'h5A5A_A5A5);
+    apb_expect(SCRATCH_ADDRESS, 32'h5A5A_A5A5, "SCRATCH");
+    apb_write(ID_ADDRESS, 32'h0000_0000);
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID after a write");
+    apb_write(STATUS_ADDRESS, 32'hFFFF_FEFF);
+    apb_expect(STATUS_ADDRESS, 32'd0, "STATUS after a write to its read-only bits");
+    apb_write(CONFIG_ADDRESS, 32'hFFFF_FFFF);
+    apb_expect(CONFIG_ADDRESS, 32'h0000_3F03, "CONFIG after writing ones");
+
+    // Unmapped addresses, some of which alias mapped ones if address bits are ignored.
+    apb_expect_unmapped(12'h01C, 1'b0);
+    apb_expect_unmapped(12'h020, 1'b0);
+    apb_expect_unmapped(12'h818, 1'b0);
+    apb_expect_unmapped(12'h104, 1'b0);
+    apb_expect_unmapped(12'hFFC, 1'b0);
+    apb_expect_unmapped(12'h01C, 1'b1);
+    apb_expect_unmapped(12'h818, 1'b1);
+    apb_expect_unmapped(12'h404, 1'b1);
+    apb_expect(SCRATCH_ADDRESS, 32'h5A5A_A5A5, "SCRATCH after writes to unmapped addresses");
+    apb_expect(CONFIG_ADDRESS, 32'h0000_3F03, "CONFIG after writes to unmapped addresses");
+
+    // job enable
+    apb_write(CONFIG_ADDRESS, 32'h0000_3F02);
+    apb_expect(CONFIG_ADDRESS, 32'h0000_3F02, "CONFIG");
+    repeat (4) @(posedge pclk);
+    job_disabled_guard = 1;
+    load_case("lifting_z2", index);
+    position = send_total;
+    queue_job(pick_job(index, 1, 0));
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    job_disabled_guard = 0;
+    apb_write(CONFIG_ADDRESS, 32'h0000_3F03);
+    wait_idle(100000);
+    check_counters("after one block");
+
+    // W1C of block done, swept across the cycle in which a block sets it
+    load_case(CASE_ILLEGAL, index);
+    id = pick_illegal(index);
+    if (id < 0)
+      fail({"case ", CASE_ILLEGAL, " has no illegal descriptor"});
+    for (int offset = 0; offset < 8; offset++) begin
+      clear_done();
+      position = send_total;
+      out_stop_at = position;
+      queue_job(id);
+      for (int i = 0; !out_valid; i++) begin
+        @(negedge clk);
+        if (i > 2000)
+          fail("illegal job gave no status beat");
+      end
+      @(posedge pclk);
+      @(negedge clk);
+      out_stop_at = NEVER;
+      wait_idle(100);
+      repeat (offset) @(posedge pclk);
+      apb_write(STATUS_ADDRESS, 32'h0000_0100);
+      repeat (8) @(posedge pclk);
+      apb_read(STATUS_ADDRESS, data);
+      outcome[offset] = data[8];
+      tally_done = data[8];
+      apb_expect(BLOCKS_ADDRESS, tally_blocks, "BLOCKS during the W1C sweep");
+    end
+    $display("STATUS bit 8 after W1C at pclk offsets 0 to 7: %b%b%b%b%b%b%b%b",
+             outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]);
+    if (!outcome[0] || outcome[7])
+      fail($sformatf("STATUS bit 8 after W1C at pclk offsets 0 to 7 reads %b%b%b%b%b%b%b%b",
+                     outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]));
+    for (int offset = 1; offset < 8; offset++)
+      if (outcome[offset] && !outcome[offset - 1])
+        fail("STATUS bit 8 set again by a W1C that came later");
+
+    // early stop off, then an iteration limit of 3
+    apb_write(CONFIG_ADDRESS, 32'h0000_3F01);
+    repeat (4) @(posedge pclk);
+    run_cases(CASE_NO_EARLY_STOP);
+    apb_write(CONFIG_ADDRESS, 32'h0000_0303);
+    repeat (4) @(posedge pclk);
+    run_cases(CASE_LIMIT_3);
+    apb_write(CONFIG_ADDRESS, CONFIG_RESET);
+  endtask
+
+  // Three blocks finish, the fourth is held at the output and the fifth is loading.
+  task automatic start_traffic(input int index, output int base);
+    base = send_total;
+    for (int i = 0; i < 4; i++)
+      queue_job(pick_job(index, 1, i));
+    queue_job(pick_job(index, 12, 0));
+    queue_job(pick_job(index, 1, 0));
+    out_stop_at = base + 3;
+    llr_stop_at = base + 4;
+    wait_status_count(status_count + 3, 300000);
+    repeat (8) @(posedge pclk);
+    apb_expect(BLOCKS_ADDRESS, tally_blocks, "BLOCKS before the reset");
+    if (tally_blocks % 2 == 0)
+      fail("an even number of finished blocks cannot show a false block-done");
+  endtask
+
+  task automatic test_reset_core();
+    int index;
+    int base;
+
+    load_case(CASE_RESETS, index);
+    start_traffic(index, base);
+    clear_done();
+    apb_expect(STATUS_ADDRESS, expected_status(), "STATUS before the reset");
+    @(negedge clk);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 4, 4, 100000);
+    core_reset_assert(0.45);
+    wait_core_reset_bit(1'b1);
+    apb_expect(BLOCKS_ADDRESS, tally_blocks, "BLOCKS in core reset");
+    apb_expect(STATUS_ADDRESS, expected_status() | 32'd1, "STATUS in core reset");
+
+    // The restart is presented during the reset, so that the first edge after it can take it.
+    base = send_total;
+    queue_case(CASE_RESETS);
+    out_stop_at = base;
+    core_reset_release(0.55);
+    wait_core_reset_bit(1'b0);
+    apb_expect(BLOCKS_ADDRESS, tally_blocks, "BLOCKS after the core reset");
+    apb_expect(STATUS_ADDRESS, expected_status(), "STATUS after the core reset");
+    @(negedge clk);
+    out_stop_at = NEVER;
+    wait_idle(300000);
+    check_counters("after the blocks that follow the reset");
+  endtask
+
+  task automatic core_reset_idle();
+    wait_idle(300000);
+    core_reset_assert(0.3);
+    repeat (5) @(posedge clk);
+    core_reset_release(0.7);
+  endtask
+
+  task automatic test_reset_apb();
+    int index;
+    int base;
+    int beats_before;
+    int default_index;
+
+    // APB reset in mid-traffic after an odd number of blocks
+    load_case(CASE_RESETS, index);
+    apb_write(SCRATCH_ADDRESS, 32'h1234_5678);
+    start_traffic(index, base);
+    @(negedge clk);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 4, 2, 100000);
+    apb_reset_now();
+    beats_before = beats_taken;
+    repeat (3) @(posedge pclk);
+    if (beats_taken == beats_before)
+      fail("no LLR beat taken during the APB reset");
+    apb_reset_release(0.6);
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID in the first access after the APB reset");
+    apb_expect(CONFIG_ADDRESS, CONFIG_RESET, "CONFIG after the APB reset");
+    apb_expect(STATUS_ADDRESS, 32'd0, "STATUS after the APB reset");
+    apb_expect(BLOCKS_ADDRESS, 32'd0, "BLOCKS after the APB reset");
+    apb_expect(NOCONV_ADDRESS, 32'd0, "NOCONV after the APB reset");
+    apb_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after the APB reset");
+    apb_expect(SCRATCH_ADDRESS, 32'd0, "SCRATCH after the APB reset");
+    @(negedge clk);
+    out_stop_at = NEVER;
+    wait_idle(300000);
+    check_counters("after the APB reset");
+
+    // CONFIG written an even, then an odd number of times before a core reset. The two resets
+    // then meet both levels of the configuration toggle, and the core must reload either way.
+    apb_write(CONFIG_ADDRESS, CONFIG_RESET);
+    apb_write(CONFIG_ADDRESS, 32'h0000_0303);
+    core_reset_idle();
+    run_cases(CASE_LIMIT_3);
+    apb_write(CONFIG_ADDRESS, 32'h0000_0303);
+    core_reset_idle();
+    run_cases(CASE_LIMIT_3);
+
+    // and an odd, then an even number of times before an APB reset
+    load_case(CASE_LIMIT_DEFAULT, default_index);
+    if (!needs_more_than_three(default_index))
+      fail({"case ", CASE_LIMIT_DEFAULT, " has no block that a limit of 3 would change"});
+    for (int writes = 1; writes <= 2; writes++) begin
+      for (int i = 0; i < writes; i++)
+        apb_write(CONFIG_ADDRESS, 32'h0000_0303);
+      wait_idle(1000);
+      apb_reset_assert(0.5);
+      repeat (2) @(posedge pclk);
+      apb_reset_release(0.5);
+      apb_expect(CONFIG_ADDRESS, CONFIG_RESET, "CONFIG after the APB reset");
+      repeat (4) @(posedge pclk);
+      run_cases(CASE_LIMIT_DEFAULT);
+    end
+  endtask
+
+  // Reset asserted between edges with a transfer pending on every port
+  task automatic test_reset_edge();
+    int index;
+    int long_job;
+    int wide_job;
+    int base;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+
+    load_case(CASE_RESETS, index);
+    long_job = pick_job(index, 1, 0);
+    wide_job = long_job;
+    for (int i = 0; i < case_jobs[index]; i++) begin
+      int id;
+      id = case_first[index] + i;
+      if (job_whole[id] && llr_beats[id] > llr_beats[long_job])
+        long_job = id;
+      if (job_whole[id] && out_beats[id] > out_beats[wide_job])
+        wide_job = id;
+    end
+    if (out_beats[wide_job] < 2)
+      fail("no block with information beats for the reset edge test");
+
+    // core reset: output held, the next block's first beat and a third descriptor waiting
+    base = send_total;
+    queue_job(wide_job);
+    queue_job(long_job);
+    queue_job(wide_job);
+    out_stop_at = base;
+    llr_stop_at = base + 1;
+    job_stop_at = base + 2;
+    while (!out_valid || job_pointer < base + 2)
+      @(negedge clk);
+    background_done = 0;
+    fork
+      begin
+        apb_access(1'b1, SCRATCH_ADDRESS, 32'hC0DE_0001, unused, error, aborted);
+        background_done = 1;
+      end
+    join_none
+    while (!(psel && penable))
+      @(negedge clk);
+    release_holds();
+    @(posedge clk);
+    #(clk_period * 0.4);
+    if (!(in_valid && in_ready && job_valid && job_ready && out_valid && out_ready && psel && penable))
+      fail($sformatf("transfers not lined up for the reset edge (in %b%b job %b%b out %b%b apb %b%b)",
+                     in_valid, in_ready, job_valid, job_ready, out_valid, out_ready, psel, penable));
+    rst_n = 1'b0;
+    #(0.02);
+    if (in_ready || job_ready || out_valid)
+      fail("core reset between edges left a ready or valid high");
+    while (!background_done)
+      @(posedge pclk);
+    if (aborted || error)
+      fail("APB write during a core reset did not complete");
+    apb_expect(SCRATCH_ADDRESS, 32'hC0DE_0001, "SCRATCH written during the core reset");
+    queue_case(CASE_RESETS);
+    core_reset_release(0.5);
+    wait_idle(300000);
+    check_counters("after the core reset");
+
+    // APB reset in the access phase, with core traffic going on
+    base = send_total;
+    queue_job(long_job);
+    queue_job(wide_job);
+    out_stop_at = base + 1;
+    wait_llr_pointer(base, 1, 100000);
+    background_done = 0;
+    fork
+      begin
+        apb_access(1'b1, SCRATCH_ADDRESS, 32'hC0DE_0002, unused, error, aborted);
+        background_done = 1;
+      end
+    join_none
+    while (!(psel && penable))
+      @(negedge pclk);
+    #(pclk_period * 0.2);
+    apb_reset_now();
+    while (!background_done)
+      @(posedge pclk);
+    if (!aborted)
+      fail("APB access completed at an edge in APB reset");
+    repeat (2) @(posedge pclk);
+    apb_reset_release(0.5);
+    apb_expect(SCRATCH_ADDRESS, 32'd0, "SCRATCH in the first access after the APB reset");
+    apb_expect(CONFIG_ADDRESS, CONFIG_RESET, "CONFIG after the APB reset");
+    @(negedge clk);
+    out_stop_at = NEVER;
+    wait_idle(300000);
+    check_counters("after the APB reset");
+  endtask
+
+  initial begin : scenario
+    int seed;
+
+    checking = 0;
+    abandon_request = 0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'd0;
+    pwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    in_valid = 1'b0;
+    in_last = 1'b0;
+    in_data = '0;
+    job_valid = 1'b0;
+    job_data = '0;
+    out_ready = 1'b0;
+    job_fill = 0;
+    llr_fill = 0;
+    out_fill = 0;
+    jobs_loaded = 0;
+    cases_loaded = 0;
+    send_total = 0;
+    job_pointer = 0;
+    job_beat = 0;
+    llr_pointer = 0;
+    llr_beat = 0;
+    out_pointer = 0;
+    out_beat = 0;
+    cycle_count = 0;
+    last_progress = 0;
+    legal_descriptors = 0;
+    blocks_written = 0;
+    segments_taken = 0;
+    blocks_filled = 0;
+    blocks_unloaded = 0;
+    status_count = 0;
+    beats_taken = 0;
+    inside_block = 0;
+    out_waiting = 0;
+    out_waiting_beat = '0;
+    job_disabled_guard = 0;
+    tally_blocks = 0;
+    tally_noconv = 0;
+    tally_errors = 0;
+    tally_last_status = 64'd0;
+    tally_done = 0;
+    apb_up_edges = 0;
+    release_holds();
+    set_flow(0, 0, 0);
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9E37_79B9 ^ seed;
+    cycle_limit = 200000;
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+
+    // power-on reset of both domains
+    #(0.5);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    checking = 1;
+    repeat (3) @(posedge pclk);
+    #(1.3);
+    presetn = 1'b1;
+    repeat (4) @(posedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    wait_job_ready(200);
+
+    case (test_name)
+      "workload":     test_workload();
+      "lifting":      run_cases("lifting_z120", "lifting_z80", "lifting_z36", "lifting_z8", "lifting_z2");
+      "polar":        run_cases("polar_sizes", "r1_back_to_back");
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "reset_edge":   test_reset_edge();
+      "apb":          test_apb();
+      "illegal":      run_cases("illegal", "length");
+      "r1":           test_r1();
+      "saturation":   run_cases("sat_plus31", "sat_minus31", "sat_minus32", "sat_degree23");
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    if (out_pointer != send_total)
+      fail("run ended with outputs outstanding");
+    $display("%s finished after %0d cycles", test_name, cycle_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

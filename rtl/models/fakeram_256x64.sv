@@ -1,0 +1,23 @@
+// Behavioural model of the kit's fakeram_256x64 macro.
+module fakeram_256x64 (
+  output logic [63:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // A write replaces the word (the kit's own model ORs it in). The read port
+  // is registered and shows the old word in the cycle of a write.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,77 @@
+include = "signoff/ulva_fec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/synth.v"
+odb = "build/flow/results/final.odb"
+gds = "build/flow/results/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop reset synchronizer in each clock domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode routes the reset pins around their synchronizers so that the tester owns reset; both pins are held inactive while the chains shift"
+
+# CONFIGURATION, PCLK TO CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_toggle"]
+reason = "toggle that flips on every CONFIG write and once after an APB reset, taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.job_enable", "u_apb.early_stop", "u_apb.iteration_limit"]
+reason = "CONFIG values held in pclk and copied into clk only when the synchronized toggle differs from the core reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.done_reference"]
+reason = "acknowledge toggle of the block-done event, taken back into clk by a two-flop synchronizer; the next status beat waits for it"
+
+# BLOCK DONE, CLK TO PCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_done_event.done_toggle"]
+reason = "block-done toggle, flipped when a status beat is taken and held until acknowledged, taken into pclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_done_event.done_converged", "u_apb.u_done_event.done_at_cap", "u_apb.u_done_event.done_error"]
+reason = "last block's result bits, held with the block-done toggle and sampled in pclk only on an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_done_event.core_reset_level"]
+reason = "core reset level for STATUS bit 0 and for masking the block-done edge detector, taken into pclk by a two-flop synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are inserted and stitched in layout; the RTL declares the ports and ties the outputs low"

@@ -22,7 +22,7 @@ penable        in     1      APB enable
 pwrite         in     1      APB write
 pwdata         in     32     APB write data
 prdata         out    32     APB read data
-pready         out    1      APB ready, high whenever the APB side is out of reset
+pready         out    1      APB ready (registered; see Registers)
 pslverr        out    1      APB error, for an unmapped address
 scan_en        in     1      scan shift enable, 0 in functional mode
 test_mode      in     1      test mode, 0 in functional mode
@@ -118,7 +118,7 @@ bits     field
 23       at cap: the block stopped because it reached its cap
 24       illegal descriptor
 25       length error
-26       code: 0 LDPC, 1 polar
+26       code: 1 for polar, 0 otherwise (illegal codes 2 and 3 included)
 47:32    K, the number of information bits (0 for an error)
 63:48,   0
 31:27
@@ -132,8 +132,8 @@ LLR port timing
 
 ``in_ready`` is a registered output. It is high only when the writer holds the descriptor of the
 block that the next beat belongs to and a free channel buffer for it. There are two buffers:
-while one is decoded the other can be filled, and a buffer is free again once its block has been
-unloaded to the output port.
+while one is decoded the other can be filled, and a buffer is free again once the engine has
+finished the block and its status beat is in the output register.
 
 The writer looks at the beats it can still take without a buffer being freed (the rest of the
 block it is filling, and the whole of the next queued block when the other buffer is free). A
@@ -174,6 +174,12 @@ Output port timing
 ``out_valid`` and ``out_data`` are registered. Back-pressure on ``out_ready`` stalls the unload,
 and a stalled block holds its channel buffer, which in time stalls the LLR port.
 
+Each status beat is reported to the APB side as a block-done event, and the next status beat
+waits until the APB side has acknowledged the previous event through the crossing, about four
+``pclk`` cycles (35 ns at 10 ns). So ``pclk`` must run while blocks are decoded; with ``pclk``
+stopped the output stalls at the second status beat. During an APB reset the events are
+acknowledged at once and not counted.
+
 Resets
 ------
 
@@ -192,7 +198,9 @@ Resets
 Registers
 ---------
 
-All registers are 32 bits at word addresses; the APB has no wait states. A read of an unmapped
+All registers are 32 bits at word addresses. ``pready`` is a register that is low during an APB
+reset and rises one ``pclk`` cycle after the reset ends, so the first access after an APB reset
+takes one wait state and every later access none. A read of an unmapped
 address returns 0 with ``pslverr`` high, and a write to it is dropped with ``pslverr`` high.
 Writes to read-only bits are dropped.
 

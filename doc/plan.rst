@@ -118,8 +118,9 @@ Phase 1 walks row by row and, in a row, word by word, with each word's edges on 
 cycles in column order. Phase 2 walks column by column and word by word, with each word's
 edges in row order. The init pass takes one cycle per column word. A phase therefore takes k
 cycles per used edge, and each phase starts after the last write of the phase before it has
-completed. At Zc = 128 with 42 rows (197 edges) a phase is 788 cycles plus the drain, about
-1,600 cycles an iteration.
+completed. At Zc = 128 with 42 rows (197 edges) a phase is 788 cycles plus the drain and the
+refill of the address pipeline; the RTL takes 1,610 cycles an iteration (bench run
+``workload``), against the specification's limit of 1,650.
 
 Phase 1 reads a row word's state once, at its first edge, and writes the new state after its
 last edge. Both use the same single-port state macros, so a two-entry write queue holds a write
@@ -215,9 +216,12 @@ from its tail slot. The wait before a stage is the smallest that keeps every rea
 word's write and keeps tail reads out of the cycles in which the previous stage still writes
 tails. For D = 10 it is 3 cycles before L stage 8 and 3 before L stage 9 when it follows R
 stage 8, and 0 elsewhere, which gives 614 cycles an iteration at N = 1,024; the reference model
-computes the table for the RTL's D. At N <= 512 a stage is not longer than the pipeline, so
-each stage starts after the previous stage's last write and every word goes to its home
-address.
+computes the table for any D. The RTL's polar pipeline is D = 6 deep, for which every wait is 0.
+The walk holds R stage 0 until D + 2 cycles after L stage 0's last read, so that the stop
+decision is known before the R sweep starts; an iteration at N = 1,024 then takes 616 cycles
+(bench run ``workload``). At N <= 512 a stage has too few words to keep its tail reads
+clear of the tail writes, so each stage starts after the previous stage's last write and
+every word goes to its home address.
 
 L stage 0 writes no L column 0. It writes the decisions instead, alternating between two banks
 so that the previous sweep's decisions can be read in the same cycles for the stop rule.
@@ -231,6 +235,17 @@ min-sum update (one cycle, two 5-bit compares and a select, because at small Zc 
 arrive on consecutive cycles), state register, write holding register. Phase 2 is the same
 length through c2v, two reverse network stages, accumulate and write. No logic stage is planned
 above 60% of the 909 ps period before placement.
+
+Port registers
+--------------
+
+Every output is driven from a register beside its pin, and the four handshake outputs are then
+gated by their domain's reset synchronizer. Inputs are registered beside their pins, except
+where the A0 timing needs them in the same cycle: ``in_valid`` and ``in_last`` reach the
+``in_ready`` register, ``job_valid`` and the descriptor's code reach the ``job_ready`` register,
+``out_ready`` selects between the output register and its skid register, and the APB inputs
+reach the register file. Each of these is a short path into one register, inside the port
+budgets of the specification.
 
 Clocks, resets and modes
 ------------------------
@@ -262,11 +277,17 @@ Crossings
 
 - Configuration (pclk to clk): the register values are held in the pclk domain and qualified by
   a toggle that flips on every write to CONFIG and once when an APB reset ends. The core copies
-  the values when the synchronized toggle differs from its reference. After a core reset the
-  reference takes the inverse of the synchronized toggle, so the core reloads its copy whatever
-  the number of earlier writes, and it holds ``job_ready`` low until that copy is loaded.
-- Status (clk to pclk): a block-done toggle through a two-flop synchronizer, qualifying the
-  last block's converged, at-cap and error bits, which are held with it; and the core reset
-  level through a two-flop synchronizer of its own. The pclk-side edge detector is
-  masked while either domain is in reset and reloads its reference from the synchronized toggle
-  when a reset ends, so a reset of one domain never reads as a finished block.
+  the values when the synchronized toggle differs from its reference, and also in the first
+  cycle after a core reset, whatever the toggle's value, so the copy never depends on the
+  number of earlier writes. ``job_ready`` stays low until that copy is loaded.
+- Block done (clk to pclk): a toggle flips when a status beat is taken at the output port, and
+  the block's converged, at-cap and error bits are held with it. The pclk side counts an edge
+  of the synchronized toggle, samples the held bits, and returns its toggle value as an
+  acknowledge through a synchronizer of its own; the next status beat waits for it, so no event
+  is lost however short the blocks are. The core side of this crossing is reset by the APB
+  reset (through a third synchronizer into clk), never by the core reset, because a core reset
+  shorter than a pclk period would otherwise clear the toggle unseen.
+- Core reset level (clk to pclk): a register set by the core reset, through a two-flop
+  synchronizer. The pclk-side edge detector is masked while either domain is in reset and
+  reloads its reference from the synchronized toggle when a reset ends, so a reset of one
+  domain never reads as a finished block.

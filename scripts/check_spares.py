@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import sys
+
+import odb
+
+SPARE_AREA_PCT = (1.5, 2.5)      # about 2% asked; the placer's rounding of groups is allowed for
+TILE_UM = 25.0
+FREE_SHARE = 0.5                 # of a whole tile, for a tile to need a group
+CLOCKS = ("clk", "pclk")
+
+GROUP = re.compile(r"^spare_(\d+_\d+)_")
+SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
+TREE_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+CLOCK_GATE = re.compile(r"^ICG")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_CLASSES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
+
+
+class Checker:
+    def __init__(self):
+        self.misses = 0
+
+    def figure(self, name, value, passed, detail=""):
+        status = "ok" if passed else "MISS"
+        text = f"{value:.2f}" if isinstance(value, float) else str(value)
+        detail = detail.strip()
+        print(f"{status:4} {name} {text}{'  ' + detail if detail else ''}")
+        if not passed:
+            self.misses += 1
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match and not line.lstrip().startswith("#"):
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def box_um(block, box):
+    scale = block.getDefUnits()
+    return tuple(value / scale for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+
+
+def union_area(boxes):
+    boxes = [box for box in boxes if area(box) > 0]
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
+def cell_area(block, inst):
+    master = inst.getMaster()
+    scale = block.getDefUnits()
+    return master.getWidth() / scale * master.getHeight() / scale
+
+
+def is_physical(inst):
+    master = inst.getMaster()
+    return bool(PHYSICAL.match(master.getName())) or master.getType() in PHYSICAL_CLASSES
+
+
+def input_pin(inst, name):
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getName() == name:
+            return iterm
+    return None
+
+
+def trace_clock(iterm):
+    """Port that clocks a pin, with the tree cells and clock gates on the way."""
+    buffers = 0
+    gates = 0
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None, buffers, gates
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports[0], buffers, gates
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if len(drivers) != 1:
+            return None, buffers, gates
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if CLOCK_GATE.match(master):
+            gates += 1
+            upstream = input_pin(driver, "CLK")
+        elif TREE_CELL.match(master):
+            buffers += 1
+            upstream = input_pin(driver, "A")
+        else:
+            return None, buffers, gates
+        net = upstream.getNet() if upstream else None
+    return None, buffers, gates
+
+
+def tree_built(block, clock):
+    bterm = block.findBTerm(clock)
+    net = bterm.getNet() if bterm else None
+    if net is None:
+        return False
+    return any(TREE_CELL.match(iterm.getInst().getMaster().getName()) for iterm in net.getITerms()
+               if iterm.isInputSignal())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare cells of a placed or final ulva_fec database.")
+    parser.add_argument("database", help="placed or final OpenROAD database")
+    parser.add_argument("--config", default="flow/config.mk", help="flow settings, for the macro halo")
+    args = parser.parse_args()
+
+    settings = read_config(args.config)
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    if not os.path.isfile(args.database):
+        print(f"MISS spares: {args.database} not found")
+        sys.exit(1)
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, args.database) is None:
+        print(f"MISS spares: cannot read {args.database}")
+        sys.exit(1)
+    block = database.getChip().getBlock()
+    check = Checker()
+
+    # CELLS
+    spares = []
+    macros = []
+    logic_area = 0.0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            macros.append(inst)
+        elif inst.getName().startswith("spare_"):
+            spares.append(inst)
+        elif not is_physical(inst):
+            logic_area += cell_area(block, inst)
+    if not spares:
+        print(f"MISS spares: no spare_* cells in {args.database}")
+        sys.exit(1)
+
+    # AREA
+    spare_area = sum(cell_area(block, inst) for inst in spares)
+    share = 100.0 * spare_area / logic_area
+    low, high = SPARE_AREA_PCT
+    check.figure("spare_area_pct", share, low <= share <= high,
+                 f"({spare_area:.1f} of {logic_area:.1f} um2 of other standard cells, taps, fill and decap "
+                 f"left out; about 2% asked, {low} to {high} accepted)")
+
+    # GROUPS
+    groups = collections.defaultdict(list)
+    for inst in spares:
+        match = GROUP.match(inst.getName())
+        groups[match.group(1) if match else "unnamed"].append(inst)
+    unnamed = len(groups.pop("unnamed", []))
+    check.figure("spare_cells_outside_groups", unnamed, unnamed == 0, "(names not spare_COLUMN_ROW_...)")
+
+    built = {clock: tree_built(block, clock) for clock in CLOCKS}
+    after_tree = any(built.values())
+    wrong_groups = []
+    unclocked = []
+    off_leaves = []
+    flop_count = collections.Counter()
+    for name, members in sorted(groups.items()):
+        found = collections.Counter()
+        for inst in members:
+            master = inst.getMaster().getName()
+            if not FLOP.match(master):
+                continue
+            clock_pin = input_pin(inst, "CLK")
+            port, buffers, gates = trace_clock(clock_pin) if clock_pin else (None, 0, 0)
+            kind = port if SCAN_FLOP.match(master) and port in CLOCKS else "other"
+            found[kind] += 1
+            flop_count[kind] += 1
+            if port not in CLOCKS:
+                unclocked.append(inst.getName())
+            elif after_tree and (buffers == 0 or gates):
+                off_leaves.append(inst.getName())
+        if found != collections.Counter({"clk": 1, "pclk": 1}):
+            wrong_groups.append(f"{name}({', '.join(f'{k} {v}' for k, v in sorted(found.items())) or 'no flop'})")
+    print(f"groups  {len(groups)}  cells {len(spares)}  scan flops on clk {flop_count['clk']}, "
+          f"on pclk {flop_count['pclk']}, other flops {flop_count['other']}")
+    check.figure("groups_without_one_flop_per_clock", len(wrong_groups), not wrong_groups,
+                 " ".join(wrong_groups[:6]))
+
+    # CLOCK TREE
+    # Before the tree a spare flop hangs on the clock port's own net, as the
+    # placement hook connects it, and there is no leaf to judge.
+    if not after_tree:
+        print("note    no clock tree yet: spare flops are not judged on tree leaves")
+        if unclocked:
+            print(f"note    {len(unclocked)} spare flops on no clock port: {' '.join(unclocked[:6])}")
+    else:
+        state = ", ".join(f"{clock} {'built' if built[clock] else 'not built'}" for clock in CLOCKS)
+        print(f"tree    {state}")
+        check.figure("spare_flops_unclocked", len(unclocked), not unclocked, " ".join(unclocked[:6]))
+        check.figure("spare_flops_off_tree_leaves", len(off_leaves), not off_leaves,
+                     "(on the port net or behind a clock gate) " + " ".join(off_leaves[:6]))
+
+    # SPACING
+    # The core is cut into 25 um squares from its lower left corner. A square
+    # that is at least half free of macros and their halos must hold a spare cell.
+    core = box_um(block, block.getCoreArea())
+    blocked = []
+    for inst in macros:
+        left, bottom, right, top = box_um(block, inst.getBBox())
+        blocked.append((left - halo_x, bottom - halo_y, right + halo_x, top + halo_y))
+    centres = []
+    for inst in spares:
+        left, bottom, right, top = box_um(block, inst.getBBox())
+        centres.append(((left + right) / 2.0, (bottom + top) / 2.0))
+
+    needed = 0
+    empty = []
+    columns = int(-(-(core[2] - core[0]) // TILE_UM))
+    rows = int(-(-(core[3] - core[1]) // TILE_UM))
+    for column in range(columns):
+        for row in range(rows):
+            tile = clip((core[0] + column * TILE_UM, core[1] + row * TILE_UM,
+                         core[0] + (column + 1) * TILE_UM, core[1] + (row + 1) * TILE_UM), core)
+            free = area(tile) - union_area([clip(box, tile) for box in blocked])
+            if free < FREE_SHARE * TILE_UM * TILE_UM:
+                continue
+            needed += 1
+            if not any(tile[0] <= x < tile[2] and tile[1] <= y < tile[3] for x, y in centres):
+                empty.append(f"({tile[0]:.0f},{tile[1]:.0f})")
+    check.figure("free_tiles_without_spares", len(empty), not empty,
+                 f"(of {needed} tiles of {TILE_UM:.0f} um at least half free; halo {halo_x} x {halo_y} um) "
+                 + " ".join(empty[:8]))
+
+    print(f"check_spares: {check.misses} misses")
+    sys.exit(1 if check.misses else 0)
+
+
+main()

@@ -192,8 +192,12 @@ Resets
 - An APB reset (``presetn``) alone resets the register file and counters, and decoding goes on.
   ``pready`` is low while it is asserted.
 - No port takes a transfer while the logic behind it is in reset. The first edge after a reset
-  ends can take a transfer if its ready is then high; the job port's is not, until the
-  configuration copy has been loaded (a few cycles).
+  ends can take a transfer if its ready is then high.
+- After ``rst_n`` rises, ``job_ready`` is low after each of the first three rising edges of
+  ``clk`` and high after the fourth (when the job enable is set), so the fifth edge is the first
+  that can take a descriptor: two edges for the reset synchronizer, one for the configuration
+  copy and one for the ``job_ready`` register. A release close to a clock edge may add one
+  cycle in silicon.
 
 Registers
 ---------

@@ -19,6 +19,7 @@ EBN0_LOW_RATE = 5.0     # dB, BG2 with 42 rows
 EBN0_HIGH_RATE = 9.0    # dB, BG2 with 4 or 6 rows
 EBN0_POLAR = 4.5        # dB, polar N = 1,024
 EBN0_POLAR_SHORT = 4.0  # dB, polar up to 512
+EBN0_RANDOM_MASK = 8.0  # dB, polar N = 1,024 with a random mask
 EBN0_FAIL = -2.0        # dB, blocks that must run to their cap
 CAP = 20
 
@@ -189,7 +190,7 @@ def figures():
 
 def lifting():
     cases = []
-    for zc in (120, 80, 36, 8, 2):
+    for zc in (120, 96, 80, 36, 8, 2):
         case = Case(f"lifting_z{zc}")
         shapes = [(4, EBN0_HIGH_RATE)] * 2 + [(42, EBN0_LOW_RATE)] * 2
         if zc == 2:
@@ -205,6 +206,26 @@ def polar_sizes():
     for n, info_bits in ((5, 16), (5, 9), (5, 24), (6, 32), (6, 20), (6, 48),
                          (8, 128), (8, 64), (8, 200), (9, 256)):
         case.polar(n, info_bits, EBN0_POLAR_SHORT)
+    return [case]
+
+
+def polar_odd_words():
+    # Every 32 positions of the mask hold 15 or 17 information bits, so the bits of
+    # each word start at a new offset in the output beats, odd after an odd word.
+    case = Case("polar_odd_words")
+    size = 1024
+    frozen = np.ones(size, dtype=bool)
+    for word in range(size // 32):
+        count = int(case.rng.choice((15, 17)))
+        frozen[32 * word + case.rng.choice(32, count, replace=False)] = False
+    info_bits = int((~frozen).sum())
+    u = np.zeros(size, dtype=np.uint8)
+    u[~frozen] = case.rng.integers(0, 2, info_bits)
+    llr = model.bpsk_llrs(model.polar_encode(u), EBN0_RANDOM_MASK, info_bits / size, case.rng)
+    case.polar(10, info_bits, block=(frozen, llr))
+    result = case.results()[0]
+    expect(result.converged and np.array_equal(result.bits, u[~frozen]),
+           "polar_odd_words does not decode")
     return [case]
 
 
@@ -363,7 +384,8 @@ def config():
     return [early, limit]
 
 
-GROUPS = (workload, figures, lifting, polar_sizes, r1, saturation, illegal, length, config)
+GROUPS = (workload, figures, lifting, polar_sizes, polar_odd_words, r1, saturation, illegal, length,
+          config)
 
 
 def all_cases():

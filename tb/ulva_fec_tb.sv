@@ -9,6 +9,10 @@ module ulva_fec_tb;
   localparam int CASE_LIMIT = 16;
   localparam int NEVER      = 1 << 30;
 
+  // PORT TIMING
+  localparam int JOB_READY_EDGE = 4;    // clk edges from the end of a core reset to job_ready high
+  localparam int OUTPUT_HOLD    = 100;  // cycles that a held block waits at the output port
+
   // CASES
   localparam string CASE_DIR           = "tests/cases";
   localparam string CASE_WORKLOAD      = "workload";
@@ -749,10 +753,19 @@ module ulva_fec_tb;
                      in_ready, job_ready, out_valid));
   endtask
 
+  // job_ready must be low after the first three clk edges that follow the end of a core
+  // reset, and high after the fourth.
   task automatic core_reset_release(input real phase);
     @(posedge clk);
     #(clk_period * phase);
     rst_n = 1'b1;
+    for (int edge_number = 1; edge_number <= JOB_READY_EDGE; edge_number++) begin
+      @(posedge clk);
+      #(clk_period * 0.25);
+      if (job_ready !== (edge_number == JOB_READY_EDGE))
+        fail($sformatf("job_ready is %b after clk edge %0d from the end of a core reset, expected high from edge %0d",
+                       job_ready, edge_number, JOB_READY_EDGE));
+    end
   endtask
 
   task automatic apb_reset_now();
@@ -854,7 +867,7 @@ module ulva_fec_tb;
 
   // RUNS
   task automatic run_cases(input string first, input string second = "", input string third = "",
-                           input string fourth = "", input string fifth = "");
+                           input string fourth = "", input string fifth = "", input string sixth = "");
     queue_case(first);
     if (second != "")
       queue_case(second);
@@ -864,6 +877,8 @@ module ulva_fec_tb;
       queue_case(fourth);
     if (fifth != "")
       queue_case(fifth);
+    if (sixth != "")
+      queue_case(sixth);
     wait_idle(400000);
     check_counters("after the stream");
   endtask
@@ -881,6 +896,20 @@ module ulva_fec_tb;
     check_counters("after the stream");
     measure_pair("ldpc_iteration_cycles", "figure_ldpc_cap2", "figure_ldpc_cap6");
     measure_pair("polar_iteration_cycles", "figure_polar_cap2", "figure_polar_cap6");
+  endtask
+
+  // The block of odd-sized words is held at its first output beat until its later beats have
+  // backed up inside the block, so that they are packed across a stall.
+  task automatic test_polar();
+    run_cases("polar_sizes", "r1_back_to_back");
+    out_stop_at = send_total;
+    queue_case("polar_odd_words");
+    while (!out_valid)
+      @(negedge clk);
+    repeat (OUTPUT_HOLD) @(negedge clk);
+    out_stop_at = NEVER;
+    wait_idle(100000);
+    check_counters("after the held block");
   endtask
 
   task automatic test_backpressure();
@@ -1281,8 +1310,9 @@ module ulva_fec_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "lifting":      run_cases("lifting_z120", "lifting_z80", "lifting_z36", "lifting_z8", "lifting_z2");
-      "polar":        run_cases("polar_sizes", "r1_back_to_back");
+      "lifting":      run_cases("lifting_z120", "lifting_z96", "lifting_z80", "lifting_z36", "lifting_z8",
+                                "lifting_z2");
+      "polar":        test_polar();
       "backpressure": test_backpressure();
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();

@@ -1,0 +1,66 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME = ulva_fec
+export PLATFORM = asap7
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+  $(error $(DESIGN_JSON) not found)
+endif
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# SYNTHESIS
+# Slow corner, LVT first. RVT is loaded only for the cells that the RTL
+# instantiates (clock gate, lead ties), and flow.mk bars it from mapping.
+# The stock adder map (FAx1, HAxp5) is slower than what ABC builds from plain
+# gates at this period.
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+# Yosys turns the base-graph case tables (256 x 80 and 256 x 14) into ROMs,
+# which are logic by design, not SRAMs left out of the floorplan.
+export SYNTH_MEMORY_MAX_BITS = 20480
+
+# FLOORPLAN
+# Outline 1.6:1 for 47% utilization, from the first synthesis of the full RTL.
+# Die sides are multiples of 2.16 um (whole rows, sites and M4 tracks), as is
+# the core margin.
+#
+#   SRAMs      4 x 33.25 x 84 + 6 x 16.72 x 42     15,385 um2
+#   logic      first synthesis, 99,826 cells        11,966 um2
+#   taps       about 5,500 x 0.029                     160 um2
+#   core       27,511 / 0.47                        58,534 um2 wanted
+#   die        311.04 x 194.40 um, ratio 1.600
+#   core       306.72 x 190.08 um                   58,301 um2, 47.2%
+export DIE_AREA = 0 0 311.04 194.4
+export CORE_AREA = 2.16 2.16 308.88 192.24
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export SRAM_PAIR_CENTRES = 0.30 0.70
+export SRAM_CHANNEL = 25.0
+export SRAM_KEEPOUT = 10.0
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

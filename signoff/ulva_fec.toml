@@ -15,6 +15,36 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# PORT BUDGETS NOT IN THE LOCKED LIMITS
+# The reverse handshakes take their bus's budget, and every port is driven by a
+# BUFx4 and loads 4 fF, as the plan's port section states. In shift mode every
+# port has 40% of the 10 ns scan period.
+[[timing.port]]
+name = ["in_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["job_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # MODES
 [[mode]]
 name = "func"

@@ -291,3 +291,95 @@ Crossings
   synchronizer. The pclk-side edge detector is masked while either domain is in reset and
   reloads its reference from the synchronized toggle when a reset ends, so a reset of one
   domain never reads as a finished block.
+
+Size and lane count
+-------------------
+
+The first synthesis of the full RTL at 32 lanes (flow run ``base``, LVT at SS, 909 ps) gave
+99,826 cells, 11,966 um2 of standard cells and 12,728 flops; a later synthesis gave 100,535
+cells and 12,351 flops. The specification's planned size is 100,000 cells, and the architects
+accepted 24 to 40 lanes. We keep 32:
+
+- Below 32 lanes a column of Zc = 128 no longer fits in four words (k would reach 6), so the
+  interleaved layout would need a fifth and sixth word per column and Zc 128 throughput would
+  halve.
+- Above 32 lanes the SRAM words (32 lanes of 8 and 24 bits) no longer hold a word, so the extra
+  lanes would sit idle for every code.
+
+Most of the block is the engine (lanes, networks, walks and memory ports): a Yosys synthesis
+of the engine alone to generic gates gave 63,800 cells and 10,500 flops, and the periphery
+mapped alone to ASAP7 gave about 10,900 cells.
+
+Floorplan
+---------
+
+Outline and utilization:
+
+=================================  =====================
+item                               value
+=================================  =====================
+SRAMs, 4 x 33.25 x 84 + 6 x 16.72 x 42   15,385 um2
+standard cells, first synthesis     11,966 um2
+taps, about 5,500 x 0.029           160 um2
+core wanted at 47%                  58,534 um2
+die                                 311.04 x 194.40 um (1.600:1)
+core                                306.72 x 190.08 um, 47.3% used
+=================================  =====================
+
+Die sides are multiples of 2.16 um, so that rows, sites and M4 tracks all fit whole.
+
+- The four 256x256 macros stand on the north edge in two facing pairs, centred at 30% and 70%
+  of the width, with a 25 um channel between the pins of each pair. The left macro of each
+  pair is mirrored.
+- Buffer A (three 256x64 macros) stacks against the west edge and buffer B against the east
+  edge, flush with the north edge, pins toward the core.
+- A 10 um keep-out runs along every SRAM pin edge. It is a hard blockage in global placement
+  and becomes soft before detailed placement, so that the hold buffers of the SRAM inputs can
+  use it after the clock tree. What is left of each facing channel is held to half density,
+  and a soft blockage covers each channel's mouth.
+- The lanes settle in the band under the north macros, and the writer, scheduler and packer
+  between that band and the south pins.
+
+Pins
+~~~~
+
+The 328 south pins (LLR, job and output buses, each with its handshake at its west end, data
+LSB first) sit on M5 at every 18th track, 0.864 um apart, centred on the south edge: 283 um of
+the 311 um edge. The 103 west pins (clocks and resets, APB, test) sit on M4 at 0.384 um under
+the buffer A stack. ``flow/pins.tcl`` writes the pin file from these rules.
+
+Power grid
+~~~~~~~~~~
+
+- M1 and M2 follow the rails.
+- M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch; M6 joins M9 through stacked
+  vias with a 0.078 um cut pitch, so M7 stays free for signals.
+- M8 and M9 straps (1.6 um, 21.6 um pitch) form the mesh, with the block's supply pins on M9;
+  M8 is a grid of its own joined to M9 with a 0.114 um cut pitch.
+- Every SRAM is crossed by M5 macro-grid straps (5.4 um pitch) that join its M4 supply stripes
+  to the M6 straps.
+
+The static drop limit is 3% of the 0.63 V supply per rail, 18.9 mV, counted with 4 mW per
+256x256 macro and 1.5 mW per 256x64 macro (25 mW in all) on top of the standard cells'
+power from the workload run.
+
+Spare cells
+~~~~~~~~~~~
+
+After global placement, ``flow/spares.tcl`` puts a group in every 25 um tile of free core:
+ten NAND2, NOR2, inverter, AOI and OAI gates with tied inputs, one ``clk`` and one ``pclk``
+scan flop, and a tie cell. On the first placement that was 66 groups, 2.01% of the
+standard-cell area. The groups are fixed and their gates are dont_touch; the flops are left
+free so that the clock tree can take them as leaves.
+
+Timing budget
+~~~~~~~~~~~~~
+
+Of the 909 ps period, 27 ps go to setup uncertainty and about 15 ps to flop setup, and the
+late derate of 5% takes about 40 ps of a full-length path, which leaves about 830 ps of
+logic and wire at SS. Each pipeline stage was planned at no more than 60% of the period
+before placement (about 550 ps), which leaves the rest for wires, repair buffers and the
+clock tree. The port budgets of the specification (360 ps for LLRs, 320 ps for descriptors,
+410 ps for the output, 4 ns for the APB) count from the mean clock arrival at the port
+registers. Every port is driven by a BUFx4 and loads 4 fF (the abutting block's register or
+buffer across a short wire). In shift mode every port has 40% of the 10 ns scan period.

@@ -126,6 +126,7 @@ module ulva_engine #(
   } block_state_t;
 
   block_state_t state;
+  logic         busy;           // state is not IDLE, for the channel macro muxes
   logic [5:0]   iteration;
   logic         converged;
   logic         at_cap;
@@ -205,6 +206,7 @@ module ulva_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
+      busy <= 1'b0;
       half <= 1'b0;
       iteration <= 6'd0;
       converged <= 1'b0;
@@ -216,6 +218,7 @@ module ulva_engine #(
         IDLE: begin
           if (blk_valid) begin
             state <= HEADER;
+            busy <= 1'b1;
             half <= blk_half;
             iteration <= 6'd0;
             converged <= 1'b0;
@@ -278,11 +281,13 @@ module ulva_engine #(
         RELEASE: begin
           if (fifo_empty) begin
             state <= IDLE;
+            busy <= 1'b0;
             rel_valid <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
+          busy <= 1'b0;
         end
       endcase
     end
@@ -308,7 +313,7 @@ module ulva_engine #(
 
   assign blk_ready = state == IDLE;
   assign eng_half = half;
-  assign eng_busy = state != IDLE;
+  assign eng_busy = busy;
   assign rel_half = half;
 
   // LDPC WALK AND DE-INTERLEAVE BUFFER
@@ -383,8 +388,10 @@ module ulva_engine #(
     .channel_word   (channel_word)
   );
 
-  // A variable or init command waits until its column is in the buffer.
-  assign walk_hold = cmd_valid && cmd_kind != KIND_CHECK && !(cmd_column < filled);
+  // A variable or init command waits until its column is in the buffer. The
+  // walk never gets ahead of the filled columns, so an equality compare
+  // serves, which is shorter on the walk's stall path than a magnitude one.
+  assign walk_hold = cmd_valid && cmd_kind != KIND_CHECK && cmd_column == filled;
   assign ldpc_issue = cmd_valid && !walk_hold;
   assign release_column = ldpc_issue && cmd_kind != KIND_CHECK && cmd_first
                           && cmd_word == 2'(words - 3'd1);
@@ -504,7 +511,6 @@ module ulva_engine #(
   logic [LAST:0] ctl_valid;
   logic [LAST:0] ctl_check;
   logic [5:0]    ctl_variable;
-  logic [4:0]    ctl_init;
   logic [5:0]    ctl_polar;
   logic [2:0]    ctl_unload;
   logic [LAST:0] ctl_first;
@@ -545,14 +551,12 @@ module ulva_engine #(
       ctl_valid <= '0;
       ctl_check <= '0;
       ctl_variable <= '0;
-      ctl_init <= '0;
       ctl_polar <= '0;
       ctl_unload <= '0;
     end else begin
       ctl_valid <= {ctl_valid[LAST-1:0], issue_ldpc_read || polar_valid || unload_issue};
       ctl_check <= {ctl_check[LAST-1:0], issue_ldpc_read && cmd_kind == KIND_CHECK};
       ctl_variable <= {ctl_variable[4:0], issue_ldpc_read && cmd_kind != KIND_CHECK};
-      ctl_init <= {ctl_init[3:0], issue_ldpc_read && cmd_kind == KIND_INIT};
       ctl_polar <= {ctl_polar[4:0], polar_valid};
       ctl_unload <= {ctl_unload[1:0], unload_issue};
     end
@@ -663,6 +667,17 @@ module ulva_engine #(
     end
   end
 
+  // Every group keeps its own copy of the cycle 2 lane controls, on its own
+  // clock. One copy for all lanes needed a buffer tree that took a quarter
+  // of the period ahead of the lane logic.
+  logic [GROUPS-1:0][3:0] group_position;
+  logic [GROUPS-1:0]      group_zero;
+  logic [GROUPS-1:0]      group_polar;
+  logic [GROUPS-1:0][2:0] group_left;
+  logic [GROUPS-1:0][2:0] group_right;
+  logic [GROUPS-1:0]      group_right_stage;
+  logic [GROUPS-1:0]      group_mask_half;
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_gate
     ulva_clock_gate u_gate (
       .clk     (clk),
@@ -670,6 +685,16 @@ module ulva_engine #(
       .test_en (test_en),
       .gclk    (group_clock[group])
     );
+
+    always_ff @(posedge group_clock[group]) begin
+      group_position[group] <= ctl_position[1];
+      group_zero[group] <= ctl_zero[1];
+      group_polar[group] <= ctl_polar[1];
+      group_left[group] <= ctl_left[1];
+      group_right[group] <= ctl_right[1];
+      group_right_stage[group] <= ctl_right_stage[1];
+      group_mask_half[group] <= ctl_mask_half[1];
+    end
   end
 
   // NETWORKS
@@ -705,7 +730,7 @@ module ulva_engine #(
   logic                pair_upper_now;
 
   assign check_update = ctl_check[5];
-  assign pair_upper_now = ctl_polar[5] && ctl_upper_word[5];
+  assign pair_upper_now = ctl_polar[4] && ctl_upper_word[4];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int PORT = (lane < PORT_LANES) ? lane : 0;
@@ -720,13 +745,13 @@ module ulva_engine #(
                         st_capture[0][PORT*8 +: 8]}),
       .total_in       (tt_capture[PORT*8 +: 8]),
       .channel_in     (ch_capture[PORT*6 +: 6]),
-      .frozen_in      (ctl_mask_half[2] ? ch_capture[32 + PORT] : ch_capture[PORT]),
-      .position       (ctl_position[2]),
-      .c2v_zero       (ctl_zero[2]),
-      .polar          (ctl_polar[2]),
-      .left_select    (ctl_left[2]),
-      .right_select   (ctl_right[2]),
-      .right_stage    (ctl_right_stage[2]),
+      .frozen_in      (group_mask_half[lane / GROUP] ? ch_capture[32 + PORT] : ch_capture[PORT]),
+      .position       (group_position[lane / GROUP]),
+      .c2v_zero       (group_zero[lane / GROUP]),
+      .polar          (group_polar[lane / GROUP]),
+      .left_select    (group_left[lane / GROUP]),
+      .right_select   (group_right[lane / GROUP]),
+      .right_stage    (group_right_stage[lane / GROUP]),
       .forward_in     (forward_in[lane*8 +: 8]),
       .reverse_in     (reverse_in[lane*6 +: 6]),
       .channel_word   (channel_word[lane*6 +: 6]),
@@ -736,13 +761,12 @@ module ulva_engine #(
       .v2c_enable     (ctl_check[4]),
       .sum_enable     (ctl_variable[4]),
       .sum_first      (ctl_first[4]),
-      .sum_zero       (ctl_init[4]),
       .pair_lanes     (ctl_pair_lanes[4]),
       .upper_lane     (upper),
+      .pair_upper     (pair_upper_now),
       .check_enable   (check_update),
       .check_first    (ctl_first[5]),
       .check_position (ctl_position[5]),
-      .pair_upper     (pair_upper_now),
       .check_state    (check_state[lane*24 +: 24]),
       .syndrome       (syndrome[lane]),
       .total_out      (total_out[lane*8 +: 8]),
@@ -1075,6 +1099,10 @@ module ulva_engine #(
         else $error("two accesses to the channel half in one cycle");
       a_fifo_no_overflow: assert (!(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH)))
         else $error("output stream overflow");
+      a_busy_follows_state: assert (busy == (state != IDLE))
+        else $error("busy register differs from the block state");
+      a_walk_behind_fill: assert (!(cmd_valid && cmd_kind != KIND_CHECK) || cmd_column <= filled)
+        else $error("walk column %0d ahead of the filled columns %0d", cmd_column, filled);
     end
   end
 

@@ -8,7 +8,7 @@ module ulva_lane (
   input  logic [5:0]  channel_in,
   input  logic        frozen_in,
   input  logic [3:0]  position,        // edge place in its row
-  input  logic        c2v_zero,        // phase 1 of the first iteration
+  input  logic        c2v_zero,        // init pass, phase 1 of the first iteration
   input  logic        polar,
   input  logic [2:0]  left_select,
   input  logic [2:0]  right_select,
@@ -26,15 +26,14 @@ module ulva_lane (
   input  logic        v2c_enable,
   input  logic        sum_enable,
   input  logic        sum_first,
-  input  logic        sum_zero,        // init pass: no c2v
   input  logic        pair_lanes,      // polar stage 0 to 4
   input  logic        upper_lane,      // this lane holds the upper node
+  input  logic        pair_upper,      // stage 5 and up: this is the upper word
 
   // CYCLE 5: CHECK UPDATE AND POLAR RESULT
   input  logic        check_enable,
   input  logic        check_first,
   input  logic [3:0]  check_position,
-  input  logic        pair_upper,      // stage 5 and up: the upper word is written now
   output logic [23:0] check_state,
   output logic        syndrome,
   output logic [7:0]  total_out,
@@ -85,41 +84,69 @@ module ulva_lane (
   endfunction
 
   // CYCLE 2: C2V AND BUTTERFLY INPUTS
-  logic [5:0] c2v_now;
-  logic [5:0] left_value;
-  logic [5:0] right_value;
-  logic [5:0] sum_value;
-  logic [5:0] min_value;
-  logic [17:0] message_in;
+  // Every source is negated and its magnitude taken beside the select
+  // fan-out, before the pick, so the min-sum after the pick is a compare and
+  // a select. Sources 6 and 7 are zero.
+  logic [7:0][5:0] source_value;
+  logic [7:0][5:0] source_negated;
+  logic [7:0][4:0] source_size;
+  logic [5:0]      c2v_now;
+  logic [5:0]      c2v_signed;
+  logic [5:0]      left_value;
+  logic [5:0]      left_negated;
+  logic [4:0]      left_size;
+  logic [5:0]      right_value;
+  logic [5:0]      right_negated;
+  logic [4:0]      right_size;
+  logic [5:0]      sum_value;
+  logic [5:0]      min_value;
 
-  assign message_in = {state_in[21:16], state_in[13:8], state_in[5:0]};
-
-  function automatic logic [5:0] pick(input logic [2:0] select, input logic [17:0] state,
-                                      input logic [5:0] total, input logic [5:0] channel,
-                                      input logic frozen);
-    case (select)
-      3'd0: return state[5:0];
-      3'd1: return state[11:6];
-      3'd2: return state[17:12];
-      3'd3: return total;
-      3'd4: return channel;
-      3'd5: return frozen ? 6'sd31 : 6'sd0;
-      default: return 6'sd0;
-    endcase
-  endfunction
+  always_comb begin
+    source_value = '0;
+    source_value[0] = state_in[5:0];
+    source_value[1] = state_in[13:8];
+    source_value[2] = state_in[21:16];
+    source_value[3] = total_in[5:0];
+    source_value[4] = channel_in;
+    source_value[5] = frozen_in ? 6'sd31 : 6'sd0;
+    for (int source = 0; source < 8; source++) begin
+      source_negated[source] = 6'd0 - source_value[source];
+      source_size[source] = source_value[source][5] ? source_negated[source][4:0]
+                                                    : source_value[source][4:0];
+    end
+  end
 
   always_comb begin
     c2v_now = rebuild(state_in, position);
-    left_value = pick(left_select, message_in, total_in[5:0], channel_in, frozen_in);
-    right_value = pick(right_select, message_in, total_in[5:0], channel_in, frozen_in);
+    c2v_signed = c2v_now[5] ? 6'd0 - {1'b0, c2v_now[4:0]} : {1'b0, c2v_now[4:0]};
+
+    left_value = source_value[left_select];
+    left_negated = source_negated[left_select];
+    left_size = source_size[left_select];
+    right_value = source_value[right_select];
+    right_negated = source_negated[right_select];
+    right_size = source_size[right_select];
+
     sum_value = clamp_sum({left_value[5], left_value} + {right_value[5], right_value});
-    min_value = min_sum(left_value, right_value);
+    if (left_size < right_size) begin
+      min_value = right_value[5] ? left_negated : left_value;
+    end else begin
+      min_value = left_value[5] ? right_negated : right_value;
+    end
+
     forward_in = polar ? {2'b00, sum_value} : total_in;
-    reverse_in = polar ? min_value : c2v_now;
+    if (polar) begin
+      reverse_in = min_value;
+    end else if (c2v_zero) begin
+      reverse_in = 6'd0;
+    end else begin
+      reverse_in = c2v_signed;
+    end
   end
 
-  logic [5:0] carried_3;          // old c2v in phase 1, the own message in polar
+  logic [5:0] carried_3;          // old c2v in phase 1, the own message in polar, two's complement
   logic [5:0] carried_4;
+  logic [5:0] sum_3;              // own a, for the upper word ahead at stages 5 and up
   logic       frozen_3;
   logic       frozen_4;
   logic       frozen_5;
@@ -128,9 +155,10 @@ module ulva_lane (
     if (polar) begin
       carried_3 <= right_stage ? right_value : left_value;
     end else begin
-      carried_3 <= c2v_zero ? 6'd0 : c2v_now;
+      carried_3 <= c2v_zero ? 6'd0 : c2v_signed;
     end
     carried_4 <= carried_3;
+    sum_3 <= sum_value;
     frozen_3 <= frozen_in;
     frozen_4 <= frozen_3;
     frozen_5 <= frozen_4;
@@ -146,57 +174,48 @@ module ulva_lane (
   end
 
   // CYCLE 4: V2C
-  // The difference and its negation are formed side by side for both c2v
-  // signs, so the magnitude needs no second carry chain after the sum.
+  // The difference and its negation are formed side by side, so the
+  // magnitude needs no second carry chain after the sum.
   logic [8:0] total_wide;
   logic [8:0] c2v_wide;
   logic [8:0] difference;
   logic [8:0] negated_difference;
   logic [8:0] size;
   logic       v2c_sign_5;
-  logic [4:0] v2c_magnitude_5;
+  logic       v2c_large_5;        // magnitude above 31
+  logic [4:0] v2c_low_5;
   logic       hard_5;
 
   always_comb begin
     total_wide = {forward_out[7], forward_out};
-    c2v_wide = {4'b0000, carried_4[4:0]};
-    if (carried_4[5]) begin
-      difference = total_wide + c2v_wide;
-      negated_difference = 9'd0 - total_wide - c2v_wide;
-    end else begin
-      difference = total_wide - c2v_wide;
-      negated_difference = c2v_wide - total_wide;
-    end
+    c2v_wide = {{3{carried_4[5]}}, carried_4};
+    difference = total_wide - c2v_wide;
+    negated_difference = c2v_wide - total_wide;
     size = difference[8] ? negated_difference : difference;
   end
 
   always_ff @(posedge clk) begin
     if (v2c_enable) begin
       v2c_sign_5 <= difference[8];
-      v2c_magnitude_5 <= (size > 9'd31) ? 5'd31 : size[4:0];
+      v2c_large_5 <= size[8:5] != 4'd0;
+      v2c_low_5 <= size[4:0];
       hard_5 <= forward_out[7];
     end
   end
 
   // CYCLE 4: COLUMN SUM
+  // The reverse network carries c2v in two's complement, and 0 in the init
+  // pass, so the late operand goes straight into the adder.
   logic [10:0] sum_5;
   logic [10:0] sum_base;
-  logic [10:0] sum_term;
 
   always_comb begin
     sum_base = sum_first ? {{5{channel_4[5]}}, channel_4} : sum_5;
-    if (sum_zero) begin
-      sum_term = 11'd0;
-    end else if (reverse_out[5]) begin
-      sum_term = -{6'd0, reverse_out[4:0]};
-    end else begin
-      sum_term = {6'd0, reverse_out[4:0]};
-    end
   end
 
   always_ff @(posedge clk) begin
     if (sum_enable) begin
-      sum_5 <= sum_base + sum_term;
+      sum_5 <= sum_base + {{5{reverse_out[5]}}, reverse_out};
     end
   end
 
@@ -211,51 +230,60 @@ module ulva_lane (
   end
 
   // CYCLE 4: BUTTERFLY COMBINE
-  // Stages 5 and up pair consecutive words of one lane, so the upper word
-  // waits a cycle in the held registers for the lower word's a.
+  // Stages 5 and up pair consecutive words of one lane. The upper word takes
+  // the lower word's a from this lane's own cycle 3 register instead of the
+  // forward network, which carries the same value at rotation 0 two cycles
+  // later, so its result is registered like every other. The lower word
+  // takes the upper word's b from the held register.
   logic [5:0] pair_result;
-  logic [5:0] held_own;
+  logic [5:0] word_result;
   logic [5:0] held_min;
   logic [5:0] result_5;
 
   always_comb begin
     pair_result = upper_lane ? min_sum(carried_4, forward_out[5:0])
                              : clamp_sum({reverse_out[5], reverse_out} + {carried_4[5], carried_4});
+    word_result = pair_upper ? min_sum(carried_4, sum_3)
+                             : clamp_sum({held_min[5], held_min} + {carried_4[5], carried_4});
   end
 
   always_ff @(posedge clk) begin
-    held_own <= carried_4;
     held_min <= reverse_out;
-    result_5 <= pair_lanes ? pair_result : clamp_sum({held_min[5], held_min} + {carried_4[5], carried_4});
+    result_5 <= pair_lanes ? pair_result : word_result;
   end
 
   always_comb begin
-    polar_out = pair_upper ? min_sum(held_own, forward_out[5:0]) : result_5;
+    polar_out = result_5;
     decision = !frozen_5 && polar_out[5];
   end
 
   // CYCLE 5: RUNNING MIN-SUM AND ROW PARITY
+  // The clamp to 31 is applied here, beside the compares, to keep it off
+  // the cycle 4 path from the forward network.
+  logic [4:0] v2c_magnitude;
   logic [4:0] min1;
   logic [4:0] min2;
   logic [3:0] min_index;
   logic [9:0] signs;
   logic       parity;
 
+  assign v2c_magnitude = v2c_large_5 ? 5'd31 : v2c_low_5;
+
   always_ff @(posedge clk) begin
     if (check_enable) begin
       if (check_first) begin
-        min1 <= v2c_magnitude_5;
+        min1 <= v2c_magnitude;
         min2 <= 5'd31;
         min_index <= check_position;
         signs <= 10'(v2c_sign_5) << check_position;
         parity <= hard_5;
       end else begin
-        if (v2c_magnitude_5 < min1) begin
-          min1 <= v2c_magnitude_5;
+        if (v2c_magnitude < min1) begin
+          min1 <= v2c_magnitude;
           min2 <= min1;
           min_index <= check_position;
-        end else if (v2c_magnitude_5 < min2) begin
-          min2 <= v2c_magnitude_5;
+        end else if (v2c_magnitude < min2) begin
+          min2 <= v2c_magnitude;
         end
         signs <= signs | (10'(v2c_sign_5) << check_position);
         parity <= parity ^ hard_5;

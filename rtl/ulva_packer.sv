@@ -280,26 +280,32 @@ module ulva_packer (
   // OUTPUT REGISTERS
   // The port register takes the skid entry or the new beat. A status beat
   // waits until the block-done crossing has taken the one before it.
+  // out_ready arrives late in the cycle, so every next value is formed for
+  // both outcomes of the port transfer and out_ready only picks one.
   logic        out_valid_q;
   logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
   logic        out_taken;
-  logic        out_open;
   logic        candidate_valid;
   logic        candidate_last;
   logic [63:0] candidate_data;
-  logic        candidate_go;
+  logic        go_if_taken;
+  logic        go_if_held;
+  logic        load_if_held;
+  logic        load;
 
   assign out_valid = out_valid_q & rst_n_async;
-  assign out_taken = out_valid & out_ready;
-  assign out_open = ~out_valid_q | out_taken;
+  assign out_taken = out_ready & out_valid;
   assign buffer_ready = ~skid_valid;
 
   assign candidate_valid = skid_valid | beat_valid;
   assign candidate_last = skid_valid ? skid_last : beat_last;
   assign candidate_data = skid_valid ? skid_data : beat_data;
-  assign candidate_go = candidate_valid & (~candidate_last | (status_free & ~status_taken));
+  assign go_if_taken = candidate_valid & (~candidate_last | (status_free & ~out_last));
+  assign go_if_held = candidate_valid & (~candidate_last | status_free);
+  assign load_if_held = ~out_valid_q & go_if_held;
+  assign load = out_taken ? go_if_taken : load_if_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,25 +316,28 @@ module ulva_packer (
       skid_last <= 1'b0;
       skid_data <= '0;
     end else begin
-      if (out_open) begin
-        out_valid_q <= candidate_go;
-        if (candidate_go) begin
-          out_last <= candidate_last;
-          out_data <= candidate_data;
-        end
+      out_valid_q <= out_taken ? go_if_taken : (out_valid_q | go_if_held);
+      if (load) begin
+        out_last <= candidate_last;
+        out_data <= candidate_data;
       end
 
-      if (out_open & candidate_go) begin
+      if (load) begin
         skid_valid <= 1'b0;
       end else if (beat_valid) begin
         skid_valid <= 1'b1;
+      end
+
+      // A new beat only comes with the skid register empty, so it may always
+      // load the skid data, which is read only while skid_valid is set.
+      if (beat_valid) begin
         skid_last <= beat_last;
         skid_data <= beat_data;
       end
     end
   end
 
-  assign status_shown = out_open & candidate_go & candidate_last;
+  assign status_shown = load & candidate_last;
   assign status_taken = out_taken & out_last;
   assign status_converged = out_data[22];
   assign status_at_cap = out_data[23];

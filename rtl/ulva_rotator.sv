@@ -12,7 +12,6 @@ module ulva_rotator #(
 );
 
   localparam int SW = $clog2(LANES);
-  localparam int LOW_BITS = (SW > 2) ? 2 : SW;
 
   // Rotation by a constant step, modulo LANES
   function automatic logic [LANES*WIDTH-1:0] rotate_step(input logic [LANES*WIDTH-1:0] data,
@@ -24,9 +23,11 @@ module ulva_rotator #(
     return result;
   endfunction
 
-  // STAGE 1: HIGH BITS OF BOTH ROTATIONS
-  // The lanes below length-amount take the plain rotation, the others the
-  // rotation that skips the LANES-length unused lanes.
+  // STAGE 1: INPUT REGISTER AND ROTATION CONTROL
+  // The lanes compute the input in the cycle before, so it is registered as
+  // it comes and both rotations take the whole second cycle. The lanes below
+  // length-amount take the plain rotation, the others the rotation that
+  // skips the LANES-length unused lanes.
   logic [SW-1:0] direct_amount;
   logic [SW-1:0] wrap_amount;
   logic [AW-1:0] split_lane;
@@ -37,50 +38,33 @@ module ulva_rotator #(
     split_lane = length - amount;
   end
 
-  logic [LANES*WIDTH-1:0] direct_high;
-  logic [LANES*WIDTH-1:0] wrap_high;
-
-  always_comb begin
-    direct_high = in_data;
-    wrap_high = in_data;
-    for (int bit_index = LOW_BITS; bit_index < SW; bit_index++) begin
-      if (direct_amount[bit_index]) begin
-        direct_high = rotate_step(direct_high, 1 << bit_index);
-      end
-      if (wrap_amount[bit_index]) begin
-        wrap_high = rotate_step(wrap_high, 1 << bit_index);
-      end
-    end
-  end
-
-  logic [LANES*WIDTH-1:0] direct_stage;
-  logic [LANES*WIDTH-1:0] wrap_stage;
-  logic [LOW_BITS-1:0]    direct_low;
-  logic [LOW_BITS-1:0]    wrap_low;
+  logic [LANES*WIDTH-1:0] input_stage;
+  logic [SW-1:0]          direct_shift;
+  logic [SW-1:0]          wrap_shift;
   logic [LANES-1:0]       use_direct;
 
   always_ff @(posedge clk) begin
-    direct_stage <= direct_high;
-    wrap_stage <= wrap_high;
-    direct_low <= direct_amount[LOW_BITS-1:0];
-    wrap_low <= wrap_amount[LOW_BITS-1:0];
+    input_stage <= in_data;
+    direct_shift <= direct_amount;
+    wrap_shift <= wrap_amount;
     for (int lane = 0; lane < LANES; lane++) begin
       use_direct[lane] <= AW'(lane) < split_lane;
     end
   end
 
-  // STAGE 2: LOW BITS AND LANE SELECT
+  // STAGE 2: BOTH ROTATIONS AND LANE SELECT
+  // The widest step goes first, straight from the input registers.
   logic [LANES*WIDTH-1:0] direct_full;
   logic [LANES*WIDTH-1:0] wrap_full;
 
   always_comb begin
-    direct_full = direct_stage;
-    wrap_full = wrap_stage;
-    for (int bit_index = 0; bit_index < LOW_BITS; bit_index++) begin
-      if (direct_low[bit_index]) begin
+    direct_full = input_stage;
+    wrap_full = input_stage;
+    for (int bit_index = SW - 1; bit_index >= 0; bit_index--) begin
+      if (direct_shift[bit_index]) begin
         direct_full = rotate_step(direct_full, 1 << bit_index);
       end
-      if (wrap_low[bit_index]) begin
+      if (wrap_shift[bit_index]) begin
         wrap_full = rotate_step(wrap_full, 1 << bit_index);
       end
     end

@@ -22,7 +22,6 @@ module lane_tb;
   logic        v2c_enable;
   logic        sum_enable;
   logic        sum_first;
-  logic        sum_zero;
   logic        pair_lanes;
   logic        upper_lane;
   logic        check_enable;
@@ -63,10 +62,6 @@ module lane_tb;
     size = (3 * ((int'(state[13:10]) == place) ? int'(state[9:5]) : int'(state[4:0]))) >> 2;
     sign = ($countones(state[23:14]) - int'(state[14 + place])) & 1;
     return sign ? -size : size;
-  endfunction
-
-  function automatic logic [5:0] sign_magnitude(input int value);
-    return {value < 0, 5'(value < 0 ? -value : value)};
   endfunction
 
   task automatic expect_equal(input string what, input int got, input int want);
@@ -161,10 +156,9 @@ module lane_tb;
       channel_load = place == 0;
       @(negedge clk);
       idle();
-      reverse_out = sign_magnitude(term);
+      reverse_out = init ? 6'd0 : 6'(term);
       sum_enable = 1'b1;
       sum_first = place == 0;
-      sum_zero = init;
       sum = sum + (init ? 0 : term);
     end
     @(negedge clk);
@@ -179,6 +173,8 @@ module lane_tb;
     int          right;
     int          own_upper;
     int          own_lower;
+    int          right_upper;
+    int          right_lower;
     int          a_upper;
     int          a_lower;
     int          b_upper;
@@ -198,16 +194,16 @@ module lane_tb;
     channel_in = '0;
     repeat (3) @(negedge clk);
 
-    // c2v rebuild
+    // c2v rebuild, two's complement into the reverse network, 0 in the init pass
     for (int trial = 0; trial < 2000; trial++) begin
       state = {10'($urandom), 4'($urandom_range(0, 9)), 5'($urandom), 5'($urandom)};
       place = $urandom_range(0, 9);
       polar = 1'b0;
+      c2v_zero = trial % 7 == 0;
       state_in = state;
       position = 4'(place);
       #0.1;
-      expect_equal("c2v", reverse_in[5] ? -int'(reverse_in[4:0]) : int'(reverse_in[4:0]),
-                   c2v(state, place));
+      expect_equal("c2v", signed6(reverse_in), c2v_zero ? 0 : c2v(state, place));
     end
 
     // butterfly inputs a = clamp(L + R) and b = f(L, R)
@@ -282,31 +278,35 @@ module lane_tb;
     for (int trial = 0; trial < 1000; trial++) begin
       own_upper = random_message();
       own_lower = random_message();
-      a_upper = random_message();
-      a_lower = random_message();
+      right_upper = random_message();
+      right_lower = random_message();
       b_upper = random_message();
       b_lower = random_message();
+      a_upper = clamp(own_upper + right_upper, 31);
+      a_lower = clamp(own_lower + right_lower, 31);
       @(negedge clk);
       idle();
       polar = 1'b1;
       left_select = 3'd4;
-      right_select = 3'd6;
+      right_select = 3'd3;
       right_stage = 1'b0;
       channel_in = 6'(own_upper);
+      total_in = {2'b00, 6'(right_upper)};
       @(negedge clk);
       channel_in = 6'(own_lower);
+      total_in = {2'b00, 6'(right_lower)};
       @(negedge clk);
       forward_out = {2'b00, 6'(a_upper)};
       reverse_out = 6'(b_upper);
       pair_lanes = 1'b0;
+      pair_upper = 1'b1;
       @(negedge clk);
       forward_out = {2'b00, 6'(a_lower)};
       reverse_out = 6'(b_lower);
-      pair_upper = 1'b1;
+      pair_upper = 1'b0;
       #0.1;
       expect_equal("upper word", signed6(polar_out), f(own_upper, a_lower));
       @(negedge clk);
-      pair_upper = 1'b0;
       #0.1;
       expect_equal("lower word", signed6(polar_out), clamp(b_upper + own_lower, 31));
     end

@@ -108,7 +108,7 @@ module ulva_deinterleave #(
   logic [4:1] op_extract;
   logic       op_slot    [1:4];
   logic [1:0] op_segment [1:4];
-  logic [4:0] op_offset  [1:4];
+  logic [4:0] op_offset  [1:3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +127,22 @@ module ulva_deinterleave #(
     for (int stage = 2; stage <= 4; stage++) begin
       op_slot[stage] <= op_slot[stage-1];
       op_segment[stage] <= op_segment[stage-1];
+    end
+    for (int stage = 2; stage <= 3; stage++) begin
       op_offset[stage] <= op_offset[stage-1];
+    end
+  end
+
+  // Each quarter of the cut's shifter takes its selects from its own copy of
+  // the stage 4 offset, because one register drove all of it through three
+  // buffer levels. keep stops synthesis from merging the copies again.
+  localparam int WINDOW = 2 * LANES;
+
+  logic [3:0][4:0] cut_offset;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_cut_offset
+    (* keep *) always_ff @(posedge clk) begin
+      cut_offset[quarter] <= op_offset[3];
     end
   end
 
@@ -142,10 +157,24 @@ module ulva_deinterleave #(
   end
 
   // SEGMENT CUT AND SLOT WRITE
-  logic [LANES*6-1:0] cut;
+  // Lane l of the cut is window value l + offset, shifted in five levels.
+  logic [WINDOW*6-1:0] shifted [6];
+  logic [LANES*6-1:0]  cut;
 
   always_comb begin
-    cut = (LANES*6)'({window_high, window_low} >> (6 * 32'(op_offset[4])));
+    shifted[0] = {window_high, window_low};
+    for (int level = 0; level < 5; level++) begin
+      for (int value = 0; value < WINDOW; value++) begin
+        if (!cut_offset[value * 4 / WINDOW][level]) begin
+          shifted[level+1][value*6 +: 6] = shifted[level][value*6 +: 6];
+        end else if (value + (1 << level) < WINDOW) begin
+          shifted[level+1][value*6 +: 6] = shifted[level][(value + (1 << level))*6 +: 6];
+        end else begin
+          shifted[level+1][value*6 +: 6] = 6'd0;
+        end
+      end
+    end
+    cut = shifted[5][LANES*6-1:0];
   end
 
   logic [5:0] slot_value [2][VALUES];

@@ -667,17 +667,6 @@ module ulva_engine #(
     end
   end
 
-  // Every group keeps its own copy of the cycle 2 lane controls, on its own
-  // clock. One copy for all lanes needed a buffer tree that took a quarter
-  // of the period ahead of the lane logic.
-  logic [GROUPS-1:0][3:0] group_position;
-  logic [GROUPS-1:0]      group_zero;
-  logic [GROUPS-1:0]      group_polar;
-  logic [GROUPS-1:0][2:0] group_left;
-  logic [GROUPS-1:0][2:0] group_right;
-  logic [GROUPS-1:0]      group_right_stage;
-  logic [GROUPS-1:0]      group_mask_half;
-
   for (genvar group = 0; group < GROUPS; group++) begin : g_gate
     ulva_clock_gate u_gate (
       .clk     (clk),
@@ -685,16 +674,6 @@ module ulva_engine #(
       .test_en (test_en),
       .gclk    (group_clock[group])
     );
-
-    always_ff @(posedge group_clock[group]) begin
-      group_position[group] <= ctl_position[1];
-      group_zero[group] <= ctl_zero[1];
-      group_polar[group] <= ctl_polar[1];
-      group_left[group] <= ctl_left[1];
-      group_right[group] <= ctl_right[1];
-      group_right_stage[group] <= ctl_right_stage[1];
-      group_mask_half[group] <= ctl_mask_half[1];
-    end
   end
 
   // NETWORKS
@@ -737,6 +716,28 @@ module ulva_engine #(
 
     logic upper;
     assign upper = ctl_pair_lanes[4] && ((32'(PORT) >> ctl_stage[4]) & 32'd1) == 32'd0;
+
+    // Every lane keeps its own copy of its cycle 2 controls, on its group
+    // clock, because one register for all lanes needed a buffer tree that
+    // took a quarter of the period ahead of the lane logic. keep stops
+    // synthesis from merging the copies again.
+    logic [3:0] lane_position;
+    logic       lane_zero;
+    logic       lane_polar;
+    logic [2:0] lane_left;
+    logic [2:0] lane_right;
+    logic       lane_right_stage;
+    logic       lane_mask_half;
+
+    (* keep *) always_ff @(posedge group_clock[lane / GROUP]) begin
+      lane_position <= ctl_position[1];
+      lane_zero <= ctl_zero[1];
+      lane_polar <= ctl_polar[1];
+      lane_left <= ctl_left[1];
+      lane_right <= ctl_right[1];
+      lane_right_stage <= ctl_right_stage[1];
+      lane_mask_half <= ctl_mask_half[1];
+    end
     assign lane_active[lane] = 32'(lanes_used) > lane;
 
     ulva_lane u_lane (
@@ -745,13 +746,13 @@ module ulva_engine #(
                         st_capture[0][PORT*8 +: 8]}),
       .total_in       (tt_capture[PORT*8 +: 8]),
       .channel_in     (ch_capture[PORT*6 +: 6]),
-      .frozen_in      (group_mask_half[lane / GROUP] ? ch_capture[32 + PORT] : ch_capture[PORT]),
-      .position       (group_position[lane / GROUP]),
-      .c2v_zero       (group_zero[lane / GROUP]),
-      .polar          (group_polar[lane / GROUP]),
-      .left_select    (group_left[lane / GROUP]),
-      .right_select   (group_right[lane / GROUP]),
-      .right_stage    (group_right_stage[lane / GROUP]),
+      .frozen_in      (lane_mask_half ? ch_capture[32 + PORT] : ch_capture[PORT]),
+      .position       (lane_position),
+      .c2v_zero       (lane_zero),
+      .polar          (lane_polar),
+      .left_select    (lane_left),
+      .right_select   (lane_right),
+      .right_stage    (lane_right_stage),
       .forward_in     (forward_in[lane*8 +: 8]),
       .reverse_in     (reverse_in[lane*6 +: 6]),
       .channel_word   (channel_word[lane*6 +: 6]),

@@ -84,20 +84,13 @@ module ulva_lane (
   endfunction
 
   // CYCLE 2: C2V AND BUTTERFLY INPUTS
-  // Every source is negated and its magnitude taken beside the select
-  // fan-out, before the pick, so the min-sum after the pick is a compare and
-  // a select. Sources 6 and 7 are zero.
+  // Sources 0 to 2 are the state macros, 3 the totals, 4 the channel, 5 the
+  // frozen mask; 6 and 7 are zero.
   logic [7:0][5:0] source_value;
-  logic [7:0][5:0] source_negated;
-  logic [7:0][4:0] source_size;
   logic [5:0]      c2v_now;
   logic [5:0]      c2v_signed;
   logic [5:0]      left_value;
-  logic [5:0]      left_negated;
-  logic [4:0]      left_size;
   logic [5:0]      right_value;
-  logic [5:0]      right_negated;
-  logic [4:0]      right_size;
   logic [5:0]      sum_value;
   logic [5:0]      min_value;
 
@@ -109,31 +102,15 @@ module ulva_lane (
     source_value[3] = total_in[5:0];
     source_value[4] = channel_in;
     source_value[5] = frozen_in ? 6'sd31 : 6'sd0;
-    for (int source = 0; source < 8; source++) begin
-      source_negated[source] = 6'd0 - source_value[source];
-      source_size[source] = source_value[source][5] ? source_negated[source][4:0]
-                                                    : source_value[source][4:0];
-    end
   end
 
   always_comb begin
     c2v_now = rebuild(state_in, position);
     c2v_signed = c2v_now[5] ? 6'd0 - {1'b0, c2v_now[4:0]} : {1'b0, c2v_now[4:0]};
-
     left_value = source_value[left_select];
-    left_negated = source_negated[left_select];
-    left_size = source_size[left_select];
     right_value = source_value[right_select];
-    right_negated = source_negated[right_select];
-    right_size = source_size[right_select];
-
     sum_value = clamp_sum({left_value[5], left_value} + {right_value[5], right_value});
-    if (left_size < right_size) begin
-      min_value = right_value[5] ? left_negated : left_value;
-    end else begin
-      min_value = left_value[5] ? right_negated : right_value;
-    end
-
+    min_value = min_sum(left_value, right_value);
     forward_in = polar ? {2'b00, sum_value} : total_in;
     if (polar) begin
       reverse_in = min_value;

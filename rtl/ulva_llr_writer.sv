@@ -101,7 +101,8 @@ module ulva_llr_writer (
   logic [3:0]  mask_index;
   logic        mask_count_valid;
   logic        mask_count_last;
-  logic [6:0]  mask_count;
+  logic [5:0]  mask_count_low;   // information flags in bits 31:0 of the beat
+  logic [5:0]  mask_count_high;  // and in bits 63:32
 
   // LLR BEATS
   logic beat_present;
@@ -309,7 +310,6 @@ module ulva_llr_writer (
   // K counts the clear flags below N. Beat i holds positions 64i to 64i+63.
   logic [63:0] mask_in_range;
   logic [63:0] information_flags;
-  logic [6:0]  information_count;
 
   always_comb begin
     mask_in_range = '0;
@@ -324,17 +324,21 @@ module ulva_llr_writer (
   end
 
   assign information_flags = ~job_data_q & mask_in_range;
-  assign information_count = 7'($countones(information_flags));
 
+  // The two halves of a beat are counted apart and both are added to the
+  // running count in the next cycle, which keeps a 64-bit count out of one
+  // cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       mask_count_valid <= 1'b0;
       mask_count_last <= 1'b0;
-      mask_count <= '0;
+      mask_count_low <= '0;
+      mask_count_high <= '0;
     end else begin
       mask_count_valid <= mask_taken;
       mask_count_last <= mask_taken & (mask_index == 4'd15);
-      mask_count <= mask_taken ? information_count : 7'd0;
+      mask_count_low <= mask_taken ? 6'($countones(information_flags[31:0])) : 6'd0;
+      mask_count_high <= mask_taken ? 6'($countones(information_flags[63:32])) : 6'd0;
     end
   end
 
@@ -506,7 +510,7 @@ module ulva_llr_writer (
       if (mask_taken & (mask_index == 4'd15))
         head_masks_taken <= 1'b1;
       if (mask_count_valid)
-        head_info_bits <= head_info_bits + 11'(mask_count);
+        head_info_bits <= head_info_bits + 11'(mask_count_low) + 11'(mask_count_high);
       if (mask_count_valid & mask_count_last)
         head_mask_done <= 1'b1;
     end

@@ -54,6 +54,18 @@ set_output_delay {*}$core -min 0 $decoded_outputs
 set_input_delay {*}$core -max 410 [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 
+# SCAN CHAINS
+# The chains stand still in functional mode, but scan_in still reaches the
+# first flop of each chain and the last flop drives scan_out. Chains 0 to 6
+# run on clk and take the LLR port's budget, chain 7 runs on pclk and takes
+# the APB's.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 360 $scan_core_inputs
+set_input_delay {*}$core -min 0 $scan_core_inputs
+set_output_delay {*}$core -max 360 $scan_core_outputs
+set_output_delay {*}$core -min 0 $scan_core_outputs
+
 # APB
 set apb [at_mean_arrival pclk]
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
@@ -62,6 +74,10 @@ set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # rst_n is asserted asynchronously and released through the core reset

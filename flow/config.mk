@@ -9,9 +9,19 @@ ifeq ($(wildcard $(DESIGN_JSON)),)
   $(error $(DESIGN_JSON) not found)
 endif
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# The flow's SDC is the functional one with scan_en left free. Hooks after
+# synthesis read it under a name of their own, because the flow drops
+# SDC_FILE.
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE = $(FLOW_SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# Slow for setup and fast for hold, with the SRAMs' typical view in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # Slow corner, LVT first. RVT is loaded only for the cells that the RTL
@@ -54,13 +64,33 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
+# SCAN
+# Flops become scan flops before the core is placed, so that placement sees
+# their size. The chains are stitched by location after global placement,
+# once the spare groups are in.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/keepouts.tcl
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 
+# CLOCK TREE
+# Timing is repaired in cts_post.tcl, after the SDC has been read again with
+# the tree built. The hold margin is on top of the SDC's 8 ps uncertainty.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

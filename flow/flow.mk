@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -exit'
 
-.PHONY: synth floorplan place grt early check-floorplan
+.PHONY: synth floorplan place grt cts route final views early check-floorplan check-scan
 
 synth:
 	$(ORFS) synth
@@ -45,3 +45,42 @@ early: place
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb
+
+# CLOCK TREE, ROUTING AND GDS
+# Latency and skew are reported one corner a session.
+clock_reports = for corner in slow fast; do \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=$(1) REPORT_CORNER=$$corner \
+    RUN_LOG_NAME_STEM=$(1)_clocks_$$corner || exit 1; \
+  done
+
+cts: place
+	$(ORFS) cts
+	$(call clock_reports,4_cts)
+
+route: cts
+	$(ORFS) route
+	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_4_pictures
+
+final: route
+	$(ORFS) finish
+	$(call clock_reports,6_final)
+	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=6_pictures
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.
+FLOW_VIEWS := $(FLOW_WORK)/views/$(FLOW_VARIANT)
+
+views: final
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEWS_DIR=$(FLOW_VIEWS) \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ulva_fec.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ulva_fec.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/ulva_fec.spef
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW_VIEWS)/
+
+# SCAN
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --work build/checks/scan_shift

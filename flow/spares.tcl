@@ -35,23 +35,60 @@ foreach inst [$block getInsts] {
 }
 
 # BLOCKED AREAS
-# Macros with their row halo, every placement blockage (soft ones too), and
-# the taps and endcaps, which are already fixed.
+# Free core is the core less the macros with their row halo and less the SRAM
+# pin keep-outs, which are kept for the hold buffers of the SRAM inputs. The
+# keep-outs are the hard blockages at this point. The facing channels and
+# their mouths only limit density, so groups may sit there. Taps and endcaps
+# are fixed already and block a spot too.
 proc box_of {object} {
   set box [$object getBBox]
   return [list [to_microns [$box xMin]] [to_microns [$box yMin]] [to_microns [$box xMax]] [to_microns [$box yMax]]]
 }
 
+# The flow drops MACRO_ROWS_HALO_X and _Y before placement, so their value
+# is repeated here.
+set halo_x 2.0
+set halo_y 2.0
+set reserved {}
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lassign [box_of $inst] x0 y0 x1 y1
-    lappend blocked [list [expr {$x0 - 2.0}] [expr {$y0 - 2.0}] [expr {$x1 + 2.0}] [expr {$y1 + 2.0}]]
+    lappend reserved [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
   } elseif {[$inst isFixed]} {
     lappend blocked [box_of $inst]
   }
 }
-foreach blockage [$block getBlockages] { lappend blocked [box_of $blockage] }
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend reserved [box_of $blockage] }
+}
+lappend blocked {*}$reserved
+
+proc clip {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window w0 v0 w1 v1
+  return [list [expr {max($x0, $w0)}] [expr {max($y0, $v0)}] [expr {min($x1, $w1)}] [expr {min($y1, $v1)}]]
+}
+
+# Area covered by a set of boxes, on the grid of their edges.
+proc union_area {boxes} {
+  set boxes [lmap box $boxes { lassign $box x0 y0 x1 y1; if {$x1 > $x0 && $y1 > $y0} { set box } else continue }]
+  set xs [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 0] [lindex $box 2] }]]]
+  set ys [lsort -real -unique [concat {*}[lmap box $boxes { list [lindex $box 1] [lindex $box 3] }]]]
+  set total 0.0
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+      foreach box $boxes {
+        lassign $box b0 c0 b1 c1
+        if {$b0 <= $x0 && $x1 <= $b1 && $c0 <= $y0 && $y1 <= $c1} {
+          set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+          break
+        }
+      }
+    }
+  }
+  return $total
+}
 
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -185,6 +222,8 @@ foreach entry $tiles {
         if {[$mterm getName] eq "CLK"} {
           $iterm connect [[$block findBTerm [lindex $flops $flop_index 0]] getNet]
           incr flop_index
+        } elseif {[string match SDF* $cell] && [$mterm getName] in {SE SI}} {
+          # The scan stitch, which follows, connects these.
         } else {
           $iterm connect $tie_net
         }
@@ -206,8 +245,16 @@ set share [expr {100.0 * $spare_area / $logic_area}]
 utl::info FLW 901 [format "Spare cells: %d groups of %d gates and %d flops, %.1f um2, %.2f%% of %.0f um2 of logic." \
   $group_count [expr {$repeats * [llength $gates]}] [llength $flops] $spare_area $share $logic_area]
 utl::info FLW 903 "Tiles without a spare group: $skipped"
-# A sliver of a tile may hold the smallest group but not the full one. Its
-# neighbours' groups serve it, so a few such misses are allowed.
-if {$group_count < 0.9 * $usable} {
-  utl::error FLW 902 "only $group_count of $usable usable tiles got a spare group"
+
+# Every tile that is at least half free core must hold a group.
+set missed {}
+foreach entry $tiles {
+  lassign $entry name tile_box
+  if {$name ni $skipped} continue
+  lassign $tile_box x0 y0 x1 y1
+  set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area [lmap box $reserved { clip $box $tile_box }]]}]
+  if {$free >= 0.5 * $tile * $tile} { lappend missed $name }
+}
+if {[llength $missed]} {
+  utl::error FLW 902 "tiles at least half free core without a spare group: $missed"
 }

@@ -79,6 +79,30 @@ def is_physical(inst):
     return bool(PHYSICAL.match(master.getName())) or master.getType() in PHYSICAL_CLASSES
 
 
+def pin_side(block, inst):
+    """The edge of a macro that holds its signal pins."""
+    left, bottom, right, top = box_um(block, inst.getBBox())
+    sides = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        x0, y0, x1, y1 = box_um(block, iterm.getBBox())
+        distances = {"west": x0 - left, "east": right - x1, "south": y0 - bottom, "north": top - y1}
+        sides.add(min(distances, key=distances.get))
+    return sides.pop() if len(sides) == 1 else None
+
+
+def keepout(block, inst, depth):
+    left, bottom, right, top = box_um(block, inst.getBBox())
+    side = pin_side(block, inst)
+    return {
+        "west": (left - depth, bottom, left, top),
+        "east": (right, bottom, right + depth, top),
+        "south": (left, bottom - depth, right, bottom),
+        "north": (left, top, right, top + depth),
+    }.get(side)
+
+
 def input_pin(inst, name):
     for iterm in inst.getITerms():
         if iterm.getMTerm().getName() == name:
@@ -132,6 +156,7 @@ def main():
     settings = read_config(args.config)
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    keepout_depth = float(settings.get("SRAM_KEEPOUT", "0"))
     if not os.path.isfile(args.database):
         print(f"MISS spares: {args.database} not found")
         sys.exit(1)
@@ -216,13 +241,20 @@ def main():
                      "(on the port net or behind a clock gate) " + " ".join(off_leaves[:6]))
 
     # SPACING
-    # The core is cut into 25 um squares from its lower left corner. A square
-    # that is at least half free of macros and their halos must hold a spare cell.
+    # The core is cut into 25 um squares from its lower left corner. Free core
+    # is the core less the macros with their halos and less the keep-outs along
+    # their pin edges, which are kept for the SRAM inputs' hold buffers. A
+    # square that is at least half free core must hold a spare cell.
     core = box_um(block, block.getCoreArea())
     blocked = []
     for inst in macros:
         left, bottom, right, top = box_um(block, inst.getBBox())
         blocked.append((left - halo_x, bottom - halo_y, right + halo_x, top + halo_y))
+        zone = keepout(block, inst, keepout_depth)
+        if zone is None:
+            print(f"MISS spares: the pins of {inst.getName()} are on more than one edge")
+            sys.exit(1)
+        blocked.append(zone)
     centres = []
     for inst in spares:
         left, bottom, right, top = box_um(block, inst.getBBox())
@@ -243,7 +275,8 @@ def main():
             if not any(tile[0] <= x < tile[2] and tile[1] <= y < tile[3] for x, y in centres):
                 empty.append(f"({tile[0]:.0f},{tile[1]:.0f})")
     check.figure("free_tiles_without_spares", len(empty), not empty,
-                 f"(of {needed} tiles of {TILE_UM:.0f} um at least half free; halo {halo_x} x {halo_y} um) "
+                 f"(of {needed} tiles of {TILE_UM:.0f} um at least half free; halo {halo_x} x {halo_y} um, "
+                 f"keep-outs {keepout_depth} um) "
                  + " ".join(empty[:8]))
 
     print(f"check_spares: {check.misses} misses")

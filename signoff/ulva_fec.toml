@@ -1,10 +1,14 @@
 include = "signoff/ulva_fec.limits.toml"
 design = "design.json"
 
+# The flow variant whose database is judged: -D variant=timing for another.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+synth = "build/flow/results/asap7/ulva_fec/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/ulva_fec/$variant/6_final.odb"
+gds = "build/flow/results/asap7/ulva_fec/$variant/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -33,6 +37,29 @@ output_ns = [0.0, 0.320]
 name = ["out_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.410]
+
+# The scan ports keep a budget in functional mode too, where the last flop
+# of each chain drives scan_out: chain 7 runs on pclk and takes the APB's
+# budget, the others the LLR port's.
+[[timing.port]]
+name = ["scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,22 @@
+# TIMING REPAIR
+# The flow's own repair after global routing (SKIP_INCREMENTAL_REPAIR) is
+# done here instead, with the setup repair bounded as after the tree.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  utl::info FLW 940 [format "After repair at %s: setup %.1f ps, hold %.1f ps." $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}

@@ -84,3 +84,13 @@ views: final
 # SCAN
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --work build/checks/scan_shift
+
+# PICTURES
+# A small layout picture of any stage for runs/, reduced with ImageMagick.
+PICTURE_STAGE ?= 3_place
+PICTURE_FILE ?= runs/layout_$(FLOW_VARIANT)_$(PICTURE_STAGE).png
+
+picture:
+	PICTURE_DB=$(FLOW_RESULTS)/$(PICTURE_STAGE).odb PICTURE_OUT=$(FLOW_WORK)/picture.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/layout_picture.tcl
+	convert $(FLOW_WORK)/picture.png -resize 800x -colors 32 PNG8:$(PICTURE_FILE)

@@ -67,7 +67,8 @@ First review
      - Beats-remaining compare across the queued next block against a lead value on kept tie
        cells behind a wrapper; both revisions' timing is in the interface specification,
        one-beat blocks included.
-     - Bench run ``lifting`` (one-beat blocks, A0); the B1 bench run on the ECO patch.
+     - Bench run ``lifting`` (one-beat blocks, A0). The B1 bench run on the ECO patch is not
+       built yet.
    * - R7
      - The check-state write holding register overflowed at Zc 64 when the edges of a row's
        words were interleaved.
@@ -84,8 +85,8 @@ First review
        a computed wait table at N = 1,024, and at N <= 512 each stage after the previous
        stage's last write (see S1 and S2).
      - Bench figure ``polar_iteration_cycles`` against its goal of 704; bench run ``polar``
-       (N = 32, 64, 256, 512) against the model; RTL assertions on read-after-write order and
-       macro port use.
+       (N = 32, 64, 256, 512) against the model; RTL assertions
+       ``a_polar_read_after_write`` and ``a_state_single_access``.
    * - R9
      - Two 12-bit rotators of two barrel stages each put about 4,300 signals across a cut
        through a north macro.
@@ -124,8 +125,9 @@ Second review
      - serious
      - The tail of R column n-1 goes to the totals macro instead (its own slots), which L
        stage n-1 reads only after the tail writes, by the wait table.
-     - RTL assertion on macro port use; bench run ``workload`` (polar N = 1,024 against the
-       model).
+     - RTL assertions ``a_state_single_access``, ``a_total_single_access`` and
+       ``a_channel_single_access`` in every bench run; bench run ``workload`` (polar
+       N = 1,024 against the model).
    * - S2
      - Polar: with no wait at N = 512, L stage 7 read word 4 before L stage 8 wrote it; at
        N = 256 the fixed wait was too short; at N = 1,024 a tail read met a tail write on the
@@ -134,14 +136,18 @@ Second review
      - At N <= 512 each stage starts after the previous stage's last write. At N = 1,024 the
        wait before each stage is computed from the pipeline depth (3 cycles before L stage 8
        and before L stage 9 after R stage 8, for D = 10).
-     - RTL assertion on read-after-write order; bench run ``polar`` against the model.
+     - RTL assertions ``a_polar_read_after_write`` and ``a_polar_tail_read_after_write``;
+       bench run ``polar`` (N = 32 to 1,024) against the model. The RTL's polar pipeline is
+       D = 6 deep, for which every wait is 0.
    * - S3
      - B1 lowers ``in_ready`` before the last beat, but no rule said whether that beat is
        taken.
      - serious
      - B1 takes a beat with a ready latency of one cycle; A0's writer holds both rules,
        selected by the same strapped lead value.
-     - Interface specification, LLR port timing; B1 bench run on the ECO patch.
+     - Interface specification, LLR port timing. The B1 bench run on the ECO patch is not
+       built yet; the writer's B1 rule has so far run only in the RTL author's own
+       simulation with swapped tie models.
    * - S4
      - After a core reset in mid-block, the source's remaining beats were taken as the next
        block, shifting every later block.

@@ -111,6 +111,17 @@ totals         4c + w             column c, word w (8 bits/lane)
 state          4r + w             row r, word w (24 bits/lane)
 =============  =================  ==============================
 
+Bit mapping
+~~~~~~~~~~~
+
+The state word is sliced by field, not by lane, so that each state macro serves all 32 lanes
+in both codes: state macro m holds bits 8m to 8m+7 of every lane's 24-bit state, with lane l
+in bits 8l+7 to 8l of the macro word. The totals macro holds lane l's 8-bit total in bits
+8l+7 to 8l. A polar message of lane l sits in bits 8l+5 to 8l of a state or totals word, with
+bits 8l+7 and 8l+6 at 0. A channel half's 192-bit word is its three 256x64 macros side by
+side (macro j holds bits 64j+63 to 64j), with LLR l in bits 6l+5 to 6l; a polar frozen-mask
+beat goes into macro 0 alone.
+
 Walk order and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,113 @@
+Runs
+====
+
+Every run is of the full ``ulva_fec`` at 32 lanes on ASAP7 at 909 ps. Slack is in ps at SS
+for setup, from the flow's own timer at the stage reached (placement parasitics, ideal clocks
+before the tree); hold is given once a clock tree exists. TNS is the setup total in ps.
+Area is standard cells only (15,385 um2 of macros apart), in um2. Runs named ``base-N`` and
+``timing-N`` are flow variants ``base`` and ``timing``; only rows that name a commit are of a
+committed state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - base-1
+     - engine 5f1e99e and periphery
+     - placement
+     - -121.9
+     - -44,337
+     - --
+     - --
+     - --
+     - 11,966 (synthesis)
+     - ``place_first.rst``
+   * - base-2
+     - fcf8fbf, flow c67e706
+     - global route
+     - -162.9
+     - -40,547
+     - --
+     - 0
+     - --
+     - 12,730
+     - ``place_first.rst``
+   * - base-3
+     - RTL of base-2, scan swap and stitch
+     - placement
+     - -142.4
+     - -60,167
+     - --
+     - --
+     - --
+     - 13,806
+     - ``base_scan_placement.rst``
+   * - base-3 tree
+     - same database, first clock tree
+     - clock tree
+     - -186.9
+     - --
+     - -121.9
+     - --
+     - --
+     - --
+     - ``base_scan_placement.rst`` (tree work continues)
+   * - timing-1
+     - intermediate state
+     - placement
+     - -93.1
+     - -427
+     - --
+     - --
+     - --
+     - --
+     - ``place_timing.rst``
+   * - timing-2
+     - intermediate state
+     - placement
+     - -7.1
+     - -7.1
+     - --
+     - --
+     - --
+     - --
+     - ``place_timing.rst``
+   * - timing-4
+     - intermediate state, scan flops
+     - placement
+     - -52.9
+     - -1,039
+     - --
+     - --
+     - --
+     - --
+     - ``place_timing.rst``
+   * - timing-5
+     - 442b0f5, flow ecd0334, scan flops
+     - placement
+     - -32.1
+     - -106
+     - --
+     - --
+     - --
+     - 11,691 (synthesis)
+     - ``place_timing.rst``
+   * - CI trial
+     - ecd0334 in a clean clone, 8 threads
+     - placement
+     - -32.1
+     - -106
+     - --
+     - --
+     - --
+     - --
+     - same figures as timing-5 (4 threads)

@@ -14,7 +14,7 @@ keeps the review findings and the tests that cover them.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/runs.rst` lists every run. Placed timing is at SS
+Figures come from the runs named; `runs/README.rst` lists every run. Placed timing is at SS
 with ideal clocks, placement parasitics, scan flops, 5% derates and 27 ps of uncertainty.
 
 | target | specification | measured | run |

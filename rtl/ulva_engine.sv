@@ -738,6 +738,7 @@ module ulva_engine #(
       lane_right_stage <= ctl_right_stage[1];
       lane_mask_half <= ctl_mask_half[1];
     end
+
     assign lane_active[lane] = 32'(lanes_used) > lane;
 
     ulva_lane u_lane (

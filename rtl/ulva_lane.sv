@@ -121,7 +121,7 @@ module ulva_lane (
     end
   end
 
-  logic [5:0] carried_3;          // old c2v in phase 1, the own message in polar, two's complement
+  logic [5:0] carried_3;          // old c2v in phase 1 or own polar message, two's complement
   logic [5:0] carried_4;
   logic [5:0] sum_3;              // own a, for the upper word ahead at stages 5 and up
   logic       frozen_3;

@@ -53,14 +53,16 @@ module ulva_rotator #(
   end
 
   // STAGE 2: BOTH ROTATIONS AND LANE SELECT
-  // The widest step goes first, straight from the input registers.
+  // The narrowest step goes first, so that each input register feeds only
+  // its own and the next lane and is placed beside its lane. The long steps
+  // come last, in this cycle, which has the time for their wires.
   logic [LANES*WIDTH-1:0] direct_full;
   logic [LANES*WIDTH-1:0] wrap_full;
 
   always_comb begin
     direct_full = input_stage;
     wrap_full = input_stage;
-    for (int bit_index = SW - 1; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 0; bit_index < SW; bit_index++) begin
       if (direct_shift[bit_index]) begin
         direct_full = rotate_step(direct_full, 1 << bit_index);
       end

@@ -247,6 +247,13 @@ arrive on consecutive cycles), state register, write holding register. Phase 2 i
 length through c2v, two reverse network stages, accumulate and write. No logic stage is planned
 above 60% of the 909 ps period before placement.
 
+Each network's first stage is a plain input register, and both rotations and the per-lane
+select take the second, so the lane arithmetic before a network and the rotation never share
+a cycle. The reverse network carries c2v in two's complement (forced to 0 in the init pass),
+so the accumulator adds it without a conversion. Each lane keeps its own copy of the
+network-stage controls on its group clock, because one register for all lanes was the worst
+start point of the first placements.
+
 Port registers
 --------------
 

@@ -111,3 +111,23 @@ committed state.
      - --
      - --
      - same figures as timing-5 (4 threads)
+   * - timing-6
+     - 6f64de8 (the engineer's own run of the flow's stages)
+     - placement
+     - +13.6
+     - 0
+     - --
+     - --
+     - --
+     - 11,761 (synthesis)
+     - ``place_timing.rst``
+   * - CI trial 2
+     - 6f64de8 in a clean clone, 8 threads
+     - placement
+     - -21.5
+     - -40
+     - --
+     - --
+     - --
+     - --
+     - ``place_timing.rst``

@@ -20,7 +20,15 @@ benches and the testbench (16 of 16, iteration figures unchanged at 1,610 and 61
 - lane results and their controls are registered before the networks, and the packer's
   compaction is split (0c24cda);
 - after ``timing-4``, the remaining paths into the reverse network's input stage, the
-  de-interleave buffer and the channel write data were shortened (442b0f5).
+  de-interleave buffer and the channel write data were shortened (442b0f5);
+- after ``timing-5``, each lane got its own copy of the network-stage controls (kept from
+  merging in synthesis) and the rotator's select was shortened (6f64de8).
+
+``timing-6`` ran the flow's stages through the engineer's own script, because ``make synth``
+copies the variant's netlist over the shared ``build/flow/results/synth.v``; the clean CI
+trial of 6f64de8 ran the committed ``make place`` and gave WNS -21.5 ps, TNS -40 ps (CI trial
+2 in the table of runs). The two differ because the engineer's script ran its own timing
+repair; the committed flow's figure is the one that counts, and it is within the 45 ps.
 
 Figures
 -------
@@ -53,6 +61,13 @@ reverse network's input register::
     u_engine.u_forward.input_stage[225]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  845.46  838.81    6.66 (MET)
 
 Synthesis of ``timing-5``: 98,312 cells, 11,691 um2, 12,399 flops, no SLVT.
+
+``timing-6`` ten worst endpoints: ``st_wdata[438]`` +13.6, ``st_wdata[471]`` +30.3,
+``st_wdata[470]`` +31.2, ``u_reverse.input_stage[152]`` +31.4, then further ``st_wdata``
+bits and the writer's ``half_busy`` and ``order_count`` from ``out_ready`` at +32 to +40 ps.
+The state write data comes from the write queue's ``entry1_valid`` through a 768-bit select
+with seven buffer levels; per-macro copies of the queue's controls are the next fix if the
+tree takes the margin.
 
 Open
 ----

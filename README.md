@@ -19,7 +19,7 @@ with ideal clocks, placement parasitics, scan flops, 5% derates and 27 ps of unc
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | placed WNS -32.1 ps, TNS -106 ps (target: no worse than -45 ps at placement) | `timing-5` (commit 442b0f5) |
+| core clock at SS | 909 ps | placed WNS -21.5 ps, TNS -40 ps (target: no worse than -45 ps at placement) | CI trial 2 of commit 6f64de8 (`make place`) |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,312 cells after synthesis | `timing-5` |
@@ -29,7 +29,7 @@ with ideal clocks, placement parasitics, scan flops, 5% derates and 27 ps of unc
 | global-route overflow | 0 | 0 | `base-2` |
 | testbench | every run passes | 12 runs, 16 of 16 items | `signoff --only bench` |
 | coverage | 90% of lines and branches | passed (3 of 3 items) | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 19 of 20 on commit 0c24cda (27 and 18 on the RTL before the timing changes) | `signoff --only mutants` in a clean CI trial |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 on commit 6f64de8 | `signoff --only mutants` in CI trial 2 |
 | signal routing | M1 to M7 | M7 set as top layer; not routed yet | |
 | hold at FF, clock tree, IR drop, DRC, LVS | sign-off | not run yet | |
 | B1 base-layer XOR | zero differences | not built yet | |
@@ -46,12 +46,12 @@ still open. What stands, from the commit that carries this README:
   passing; constraints by mode passing `signoff --early` (lock, placement, sdc,
   constrained, exceptions) on the placed database; flow through placement with scan flops,
   spare cells and the designed floorplan and power grid; placed timing at SS within 5% of
-  the period (WNS -32.1 ps with scan flops, run `timing-5`).
+  the period (WNS -21.5 ps with scan flops, `make place` on commit 6f64de8).
 - Open: the clock tree (first trial: 291 ps of skew on the
   register tree, WNS -362 ps on the older RTL); routing, GDS and the whole sign-off run; the
   B1 ECO and its bench; the hand-off views. RTL freeze has not been declared.
 - Known weak: Icarus does not compile the RTL, so the four-state reset check runs on the
-  synthesized netlist only; the mutants check passes at 26 of 30, the bar itself; the
+  synthesized netlist only; the mutants check passes at 27 of 30 against a bar of 26; the
   spare-flop placement on clock-tree leaves and the scan shift simulation on a final
   netlist have not been run.
 

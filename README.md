@@ -22,7 +22,7 @@ with ideal clocks, placement parasitics, scan flops, 5% derates and 27 ps of unc
 | core clock at SS | 909 ps | placed WNS -21.5 ps, TNS -40 ps (target: no worse than -45 ps at placement) | CI trial 2 of commit 6f64de8 (`make place`) |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
-| planned size | 100,000 cells (1.5 times allowed) | 98,312 cells after synthesis | `timing-5` |
+| planned size | 100,000 cells (1.5 times allowed) | 98,827 cells after synthesis | CI trial 2 |
 | outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600), 47.3% | `base-2` |
 | SLVT share | at most 28% of cells | 0% (LVT only) | `check_vt` on `timing-5` |
 | spare cells | about 2% of cell area, a group in every 25 um square | 1.99% in 68 groups, every one of 54 free squares covered (SRAM pin keep-outs not counted as free) | `check_spares` on `timing-5` |

@@ -1,22 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+from icarus import ROOT, compile_bench, fail, simulate
+
+CHECK = "scan_shift"
 BENCH = ROOT / "scripts" / "scan_shift.sv"
-CELL_FILES = [
-    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
-    "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
-    "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-    "asap7sc7p5t_AO_RVT_TT_201020.v",
-    "asap7sc7p5t_OA_RVT_TT_201020.v",
-]
-FLAVOURS = ["R", "L", "SL"]
 CHAINS = 8
 PCLK_CHAIN = 7
 
@@ -28,11 +20,6 @@ SYNC_FIRST = re.compile(r"_sync\.stage1")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
-
-
-def fail(message):
-    print(f"MISS scan_shift: {message}")
-    sys.exit(1)
 
 
 def net_name(text):
@@ -114,34 +101,6 @@ def trace_chains(netlist):
     return chains, ""
 
 
-def cell_models(work):
-    flow_home = os.environ.get("FLOW_HOME")
-    if not flow_home:
-        fail("FLOW_HOME is not set, so the ASAP7 cell models cannot be found")
-    source = Path(flow_home) / "platforms" / "asap7" / "verilog" / "stdcell"
-
-    # The kit ships models for RVT only, so each file is written again for the
-    # LVT and SLVT names. Flop and latch outputs get 10 ps, so that a flop
-    # whose clock comes through more buffers than its neighbour's does not see
-    # the neighbour's new value in the same time step.
-    models = work / "cells"
-    models.mkdir(parents=True, exist_ok=True)
-    written = []
-    for name in CELL_FILES:
-        path = source / name
-        if not path.is_file():
-            fail(f"{path} not found")
-        text = path.read_text()
-        if name.startswith("asap7sc7p5t_SEQ"):
-            text = re.sub(r"(?m)^(\s*)buf\s*\(\s*(QN?|GCLK)\s*,", r"\1buf #(0.01) (\2,", text)
-        for flavour in FLAVOURS:
-            target = models / name.replace("_RVT_", f"_{flavour}VT_")
-            target.write_text(f"// Written by scripts/scan_shift.py from {path}\n"
-                              + text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
-            written.append(target)
-    return written
-
-
 def main():
     parser = argparse.ArgumentParser(description="Shift through every scan chain of a ulva_fec netlist in Icarus.")
     parser.add_argument("--netlist", type=Path, required=True, help="stitched netlist (final or placed)")
@@ -152,7 +111,7 @@ def main():
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not args.netlist.is_file():
-        fail(f"netlist {args.netlist} not found")
+        fail(CHECK, f"netlist {args.netlist} not found")
     misses = 0
 
     # STRUCTURE
@@ -160,7 +119,7 @@ def main():
     scan_flops = {name for name, master in netlist.master.items() if SCAN_FLOP.match(master)}
     chains, problem = trace_chains(netlist)
     if problem:
-        fail(problem)
+        fail(CHECK, problem)
     stitched = [flop for flops, _ in chains for flop in flops]
     outside = sorted(scan_flops - set(stitched))
     twice = [name for name, count in collections.Counter(stitched).items() if count > 1]
@@ -174,35 +133,14 @@ def main():
     print(f"{status:4} chains_ending_on_synchronizer {len(ends)}  {' '.join(ends)}")
     for index, (flops, inversions) in enumerate(chains):
         print(f"chain {index}  {len(flops)} flops, {inversions} inversions, "
-              f"{'pclk' if index == PCLK_CHAIN else 'clk'}, {flops[0]} ... {flops[-1]}")
-
-    # COMPILE
-    image = work / "scan_shift.vvp"
-    image.unlink(missing_ok=True)
-    memories = sorted((ROOT / "rtl" / "models").glob("*.sv"))
-    if not memories:
-        fail("no memory models in rtl/models")
-    command = ["iverilog", "-g2012", "-o", str(image), "-s", "ulva_scan_shift_tb", str(BENCH),
-               str(args.netlist.resolve())] + [str(path) for path in memories + cell_models(work)]
-    compiled = subprocess.run(command, capture_output=True, text=True)
-    log = compiled.stdout + compiled.stderr
-    (work / "compile.log").write_text(" ".join(command) + "\n" + log)
-    if compiled.returncode != 0 or not image.is_file():
-        for line in [line for line in log.splitlines() if "error" in line.lower()][:10]:
-            print(line)
-        fail(f"Icarus did not compile the netlist (log in {work / 'compile.log'})")
+              f"shifted on {'pclk' if index == PCLK_CHAIN else 'clk'}, {flops[0]} ... {flops[-1]}")
 
     # SHIFT
+    image = compile_bench(CHECK, work, "netlist", "ulva_scan_shift_tb", [BENCH, args.netlist.resolve()])
     plusargs = []
     for index, (flops, inversions) in enumerate(chains):
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={inversions % 2}"]
-    try:
-        simulated = subprocess.run(["vvp", "-n", str(image)] + plusargs, capture_output=True, text=True,
-                                   cwd=work, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"the simulation ran past {args.timeout} s")
-    output = simulated.stdout + simulated.stderr
-    (work / "simulation.log").write_text(output)
+    exit_code, output = simulate(CHECK, work, "netlist", image, plusargs, args.timeout)
     results = {}
     for line in output.splitlines():
         if line.startswith("MISMATCH"):
@@ -210,9 +148,9 @@ def main():
         match = re.match(r"CHAIN (\d+) length=(\d+) measured=(-?\d+) invert=\d+ cycles=\d+ errors=(\d+)", line)
         if match:
             results[int(match.group(1))] = tuple(int(value) for value in match.groups()[1:])
-    if simulated.returncode != 0 or not re.search(r"^RESULT chains=8 errors=\d+", output, re.M):
+    if exit_code != 0 or not re.search(r"^RESULT chains=8 errors=\d+", output, re.M):
         print(output[-2000:])
-        fail(f"the simulation ended without a result (exit {simulated.returncode})")
+        fail(CHECK, f"the simulation ended without a result (exit {exit_code})")
     for index in range(CHAINS):
         if index not in results:
             misses += 1
@@ -228,4 +166,5 @@ def main():
     sys.exit(1 if misses else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

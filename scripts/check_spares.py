@@ -1,71 +1,22 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import os
 import re
 import sys
 
-import odb
+from layout import (Checker, SCAN_FLOP, TREE_CELL, area, box_um, clip, keepout_box, load, pin_side,
+                    read_config, scan_chains, trace_clock, union_area)
 
 SPARE_AREA_PCT = (1.5, 2.5)      # about 2% asked; the placer's rounding of groups is allowed for
 TILE_UM = 25.0
 FREE_SHARE = 0.5                 # of a whole tile, for a tile to need a group
 CLOCKS = ("clk", "pclk")
+CHAINS = 8
 
 GROUP = re.compile(r"^spare_(\d+_\d+)_")
-SCAN_FLOP = re.compile(r"^SDFH")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
-TREE_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
-CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PHYSICAL_CLASSES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
-
-
-class Checker:
-    def __init__(self):
-        self.misses = 0
-
-    def figure(self, name, value, passed, detail=""):
-        status = "ok" if passed else "MISS"
-        text = f"{value:.2f}" if isinstance(value, float) else str(value)
-        detail = detail.strip()
-        print(f"{status:4} {name} {text}{'  ' + detail if detail else ''}")
-        if not passed:
-            self.misses += 1
-
-
-def read_config(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match and not line.lstrip().startswith("#"):
-            settings[match.group(1)] = match.group(2)
-    return settings
-
-
-def box_um(block, box):
-    scale = block.getDefUnits()
-    return tuple(value / scale for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-
-
-def area(box):
-    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
-
-
-def clip(box, window):
-    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
-
-
-def union_area(boxes):
-    boxes = [box for box in boxes if area(box) > 0]
-    xs = sorted({value for box in boxes for value in (box[0], box[2])})
-    ys = sorted({value for box in boxes for value in (box[1], box[3])})
-    total = 0.0
-    for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
-                total += (x1 - x0) * (y1 - y0)
-    return total
 
 
 def cell_area(block, inst):
@@ -77,65 +28,6 @@ def cell_area(block, inst):
 def is_physical(inst):
     master = inst.getMaster()
     return bool(PHYSICAL.match(master.getName())) or master.getType() in PHYSICAL_CLASSES
-
-
-def pin_side(block, inst):
-    """The edge of a macro that holds its signal pins."""
-    left, bottom, right, top = box_um(block, inst.getBBox())
-    sides = set()
-    for iterm in inst.getITerms():
-        if iterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        x0, y0, x1, y1 = box_um(block, iterm.getBBox())
-        distances = {"west": x0 - left, "east": right - x1, "south": y0 - bottom, "north": top - y1}
-        sides.add(min(distances, key=distances.get))
-    return sides.pop() if len(sides) == 1 else None
-
-
-def keepout(block, inst, depth):
-    left, bottom, right, top = box_um(block, inst.getBBox())
-    side = pin_side(block, inst)
-    return {
-        "west": (left - depth, bottom, left, top),
-        "east": (right, bottom, right + depth, top),
-        "south": (left, bottom - depth, right, bottom),
-        "north": (left, top, right, top + depth),
-    }.get(side)
-
-
-def input_pin(inst, name):
-    for iterm in inst.getITerms():
-        if iterm.getMTerm().getName() == name:
-            return iterm
-    return None
-
-
-def trace_clock(iterm):
-    """Port that clocks a pin, with the tree cells and clock gates on the way."""
-    buffers = 0
-    gates = 0
-    net = iterm.getNet()
-    for _ in range(64):
-        if net is None:
-            return None, buffers, gates
-        ports = [bterm.getName() for bterm in net.getBTerms()]
-        if ports:
-            return ports[0], buffers, gates
-        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
-        if len(drivers) != 1:
-            return None, buffers, gates
-        driver = drivers[0].getInst()
-        master = driver.getMaster().getName()
-        if CLOCK_GATE.match(master):
-            gates += 1
-            upstream = input_pin(driver, "CLK")
-        elif TREE_CELL.match(master):
-            buffers += 1
-            upstream = input_pin(driver, "A")
-        else:
-            return None, buffers, gates
-        net = upstream.getNet() if upstream else None
-    return None, buffers, gates
 
 
 def tree_built(block, clock):
@@ -151,20 +43,14 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of a placed or final ulva_fec database.")
     parser.add_argument("database", help="placed or final OpenROAD database")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings, for the macro halo")
+    parser.add_argument("--tree", action="store_true", help="the database must have its clock trees")
     args = parser.parse_args()
 
     settings = read_config(args.config)
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     keepout_depth = float(settings.get("SRAM_KEEPOUT", "0"))
-    if not os.path.isfile(args.database):
-        print(f"MISS spares: {args.database} not found")
-        sys.exit(1)
-    database = odb.dbDatabase.create()
-    if odb.read_db(database, args.database) is None:
-        print(f"MISS spares: cannot read {args.database}")
-        sys.exit(1)
-    block = database.getChip().getBlock()
+    block = load("spares", args.database)
     check = Checker()
 
     # CELLS
@@ -203,6 +89,7 @@ def main():
     wrong_groups = []
     unclocked = []
     off_leaves = []
+    flops = []
     flop_count = collections.Counter()
     for name, members in sorted(groups.items()):
         found = collections.Counter()
@@ -210,8 +97,8 @@ def main():
             master = inst.getMaster().getName()
             if not FLOP.match(master):
                 continue
-            clock_pin = input_pin(inst, "CLK")
-            port, buffers, gates = trace_clock(clock_pin) if clock_pin else (None, 0, 0)
+            flops.append(inst.getName())
+            port, buffers, gates = trace_clock(inst.findITerm("CLK"))
             kind = port if SCAN_FLOP.match(master) and port in CLOCKS else "other"
             found[kind] += 1
             flop_count[kind] += 1
@@ -226,10 +113,21 @@ def main():
     check.figure("groups_without_one_flop_per_clock", len(wrong_groups), not wrong_groups,
                  " ".join(wrong_groups[:6]))
 
+    # SCAN CHAINS
+    chains, faults = scan_chains(block, CHAINS)
+    for fault in faults[:4]:
+        print(f"note    {fault}")
+    stitched = {name for chain in chains for name in chain}
+    outside = [name for name in flops if name not in stitched]
+    check.figure("spare_flops_outside_chains", len(outside), not outside and not faults,
+                 f"(of {len(flops)}; {len(faults)} chains broken) " + " ".join(outside[:6]))
+
     # CLOCK TREE
     # Before the tree a spare flop hangs on the clock port's own net, as the
     # placement hook connects it, and there is no leaf to judge.
-    if not after_tree:
+    if not after_tree and args.tree:
+        check.figure("clock_trees", "none", False, "(asked for with --tree)")
+    elif not after_tree:
         print("note    no clock tree yet: spare flops are not judged on tree leaves")
         if unclocked:
             print(f"note    {len(unclocked)} spare flops on no clock port: {' '.join(unclocked[:6])}")
@@ -250,7 +148,7 @@ def main():
     for inst in macros:
         left, bottom, right, top = box_um(block, inst.getBBox())
         blocked.append((left - halo_x, bottom - halo_y, right + halo_x, top + halo_y))
-        zone = keepout(block, inst, keepout_depth)
+        zone = keepout_box(block, inst, pin_side(block, inst), keepout_depth)
         if zone is None:
             print(f"MISS spares: the pins of {inst.getName()} are on more than one edge")
             sys.exit(1)

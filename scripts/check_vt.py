@@ -34,13 +34,10 @@ def masters_from_netlist(path):
 
 def masters_from_database(path):
     try:
-        import odb
+        from layout import load
     except ImportError:
         sys.exit(f"MISS vt: reading {path} needs OpenROAD's Python (openroad -python -exit ...)")
-    database = odb.dbDatabase.create()
-    if odb.read_db(database, path) is None:
-        sys.exit(f"MISS vt: cannot read {path}")
-    block = database.getChip().getBlock()
+    block = load("vt", path)
     for inst in block.getInsts():
         master = inst.getMaster()
         yield master.getName(), master.getType(), master.isBlock()

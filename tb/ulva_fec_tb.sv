@@ -8,10 +8,16 @@ module ulva_fec_tb;
   localparam int SEND_LIMIT = 1024;     // jobs queued in one run
   localparam int CASE_LIMIT = 16;
   localparam int NEVER      = 1 << 30;
+  localparam int TRACE_DEPTH = 8192;    // clk edges of in_valid and in_ready kept for the block-end checks
 
   // PORT TIMING
   localparam int JOB_READY_EDGE = 4;    // clk edges from the end of a core reset to job_ready high
   localparam int OUTPUT_HOLD    = 100;  // cycles that a held block waits at the output port
+
+  // LAST BEAT OF A SPACE
+  localparam int AFTER_BEAT = 0;        // taken at the edge after the beat before it
+  localparam int AFTER_GAP  = 1;        // the only beat of its space
+  localparam int AFTER_ANY  = 2;
 
   // CASES
   localparam string CASE_DIR           = "tests/cases";
@@ -94,6 +100,7 @@ module ulva_fec_tb;
 
   // RUN SETTINGS
   string       test_name;
+  bit          revision_b1;             // B1 rules on the LLR port and STATUS bit 9
   real         clk_period;
   real         pclk_period;
   int unsigned random_state;
@@ -143,8 +150,15 @@ module ulva_fec_tb;
   int out_stall_percent;
   bit abandon_request;
 
-  int llr_end_cycle [SEND_LIMIT];
-  int status_cycle  [SEND_LIMIT];
+  int llr_start_cycle  [SEND_LIMIT];
+  int llr_end_cycle    [SEND_LIMIT];
+  int llr_before_cycle [SEND_LIMIT];    // edge of the beat taken before the last beat, in any block
+  int status_cycle     [SEND_LIMIT];
+
+  // LLR PORT TRACE
+  bit ready_trace [TRACE_DEPTH];
+  bit valid_trace [TRACE_DEPTH];
+  int last_take_cycle;
 
   // PORT MONITOR STATE
   int  cycle_count;
@@ -157,6 +171,7 @@ module ulva_fec_tb;
   int  status_count;
   int  beats_taken;
   bit  inside_block;
+  int  block_remaining;                 // beats of the current block not yet taken
   bit  out_waiting;
   logic [64:0] out_waiting_beat;
   bit  job_disabled_guard;
@@ -167,6 +182,7 @@ module ulva_fec_tb;
   int          tally_errors;
   logic [63:0] tally_last_status;
   bit          tally_done;
+  bit          tally_no_convergence;     // STATUS bit 9 in B1
 
   int apb_up_edges;
   bit background_done;
@@ -369,7 +385,9 @@ module ulva_fec_tb;
     if (send_total == SEND_LIMIT)
       fail("send list full");
     send_job[send_total] = id;
+    llr_start_cycle[send_total] = -1;
     llr_end_cycle[send_total] = -1;
+    llr_before_cycle[send_total] = -1;
     status_cycle[send_total] = -1;
     send_total++;
   endtask
@@ -418,6 +436,7 @@ module ulva_fec_tb;
     int   unfinished;
     bit   abandoned;
     bit   status_shown;
+    bit   ended_early;
     bit   in_ready_before;
     bit   out_valid_before;
     logic [64:0] expected;
@@ -444,8 +463,12 @@ module ulva_fec_tb;
       blocks_filled = 0;
       blocks_unloaded = 0;
       inside_block = 0;
+      block_remaining = 0;
       out_waiting = 0;
     end
+
+    ready_trace[cycle_count % TRACE_DEPTH] = rst_n && in_ready;
+    valid_trace[cycle_count % TRACE_DEPTH] = in_valid;
 
     // A port in core reset must offer nothing, and the sources keep presenting their next beats.
     if (!rst_n) begin
@@ -456,7 +479,8 @@ module ulva_fec_tb;
       job_taken = 0;
       out_taken = 0;
     end else begin
-      in_taken = in_valid && in_ready;
+      // B1 takes a beat with a ready latency of one cycle.
+      in_taken = in_valid && (revision_b1 ? in_ready_before : in_ready);
       job_taken = job_valid && job_ready;
       out_taken = out_valid && out_ready;
       if (in_taken || job_taken || out_taken)
@@ -466,15 +490,22 @@ module ulva_fec_tb;
                  job_valid, job_ready, out_valid, out_ready, {out_last, out_data});
 
       // LLR PORT RULES
-      assert (!checking || !inside_block || in_ready)
-        else fail("in_ready fell inside a block");
       // A buffer counts as free once its status beat is at the port.
       status_shown = out_valid && out_last && out_pointer < send_total && job_whole[send_job[out_pointer]];
-      assert (!checking || !in_ready || blocks_filled - blocks_unloaded - int'(status_shown) < 2)
-        else fail($sformatf("in_ready high while both channel buffers hold blocks not unloaded (%0d filled, %0d unloaded)",
-                            blocks_filled, blocks_unloaded));
-      assert (!checking || !in_ready || legal_descriptors > segments_taken)
-        else fail("in_ready high before the descriptor of the next block was taken");
+      if (!revision_b1) begin
+        assert (!checking || !inside_block || in_ready)
+          else fail("in_ready fell inside a block");
+        assert (!checking || !in_ready || blocks_filled - blocks_unloaded - int'(status_shown) < 2)
+          else fail($sformatf("in_ready high while both channel buffers hold blocks not unloaded (%0d filled, %0d unloaded)",
+                              blocks_filled, blocks_unloaded));
+        assert (!checking || !in_ready || legal_descriptors > segments_taken)
+          else fail("in_ready high before the descriptor of the next block was taken");
+      end else begin
+        // In B1 in_ready may be low only when the last beat of the block is already in flight.
+        assert (!checking || !inside_block || in_ready || (block_remaining == 1 && in_ready_before))
+          else fail($sformatf("B1: in_ready low inside a block with %0d beats left (in_ready %b in the cycle before)",
+                              block_remaining, in_ready_before));
+      end
 
       // OUTPUT PORT RULES
       assert (!checking || !out_waiting || (out_valid && {out_last, out_data} === out_waiting_beat))
@@ -517,22 +548,41 @@ module ulva_fec_tb;
     end
 
     // LLR PORT
+    ended_early = 0;
     if (in_taken) begin
       beats_taken++;
       id = send_job[llr_pointer];
       counted = llr_counted[id] < llr_beats[id] ? llr_counted[id] : llr_beats[id];
-      inside_block = llr_beat < counted - 1;
+      block_remaining = counted - llr_beat - 1;
+      inside_block = block_remaining > 0;
       if (llr_beat == counted - 1)
         blocks_written++;
+      if (llr_beat == 0)
+        llr_start_cycle[llr_pointer] = cycle_count;
       llr_beat++;
       if (llr_beat == llr_beats[id]) begin
         segments_taken++;
         if (job_whole[id])
           blocks_filled++;
         llr_end_cycle[llr_pointer] = cycle_count;
+        llr_before_cycle[llr_pointer] = last_take_cycle;
+        ended_early = llr_beats[id] < llr_counted[id];
         llr_pointer++;
         llr_beat = 0;
       end
+      last_take_cycle = cycle_count;
+    end
+
+    // B1 READY RULES
+    // With a ready latency of one, in_ready now admits a beat at the next edge, so it is held to
+    // the counts after this edge.
+    if (revision_b1 && rst_n) begin
+      assert (!checking || !in_ready || blocks_filled - blocks_unloaded - int'(status_shown) < 2)
+        else fail($sformatf("B1: in_ready high while both channel buffers hold blocks not unloaded (%0d filled, %0d unloaded)",
+                            blocks_filled, blocks_unloaded));
+      // An early in_last ends a block that the writer still counted as longer, after in_ready was set.
+      assert (!checking || !in_ready || ended_early || legal_descriptors > segments_taken)
+        else fail("B1: in_ready high before the descriptor of the block of the next beat was taken");
     end
     while (llr_pointer < send_total && llr_beats[send_job[llr_pointer]] == 0)
       llr_pointer++;
@@ -568,6 +618,8 @@ module ulva_fec_tb;
           tally_noconv++;
         if (expected[24] || expected[25])
           tally_errors++;
+        if (expected[23] && !expected[22])
+          tally_no_convergence = 1'b1;
         tally_last_status = expected[63:0];
         tally_done = 1'b1;
         out_pointer++;
@@ -671,6 +723,7 @@ module ulva_fec_tb;
     value[2] = tally_last_status[23];
     value[3] = tally_last_status[24] | tally_last_status[25];
     value[8] = tally_done;
+    value[9] = revision_b1 && tally_no_convergence;
     return value;
   endfunction
 
@@ -686,6 +739,21 @@ module ulva_fec_tb;
   task automatic clear_done();
     apb_write(STATUS_ADDRESS, 32'h0000_0100);
     tally_done = 1'b0;
+  endtask
+
+  task automatic clear_no_convergence();
+    apb_write(STATUS_ADDRESS, 32'h0000_0200);
+    tally_no_convergence = 1'b0;
+  endtask
+
+  // A0 reserves STATUS bit 9, so it must read 0 there whatever the blocks did.
+  task automatic check_no_convergence_bit(input string what);
+    logic [31:0] data;
+    repeat (8) @(posedge pclk);
+    apb_read(STATUS_ADDRESS, data);
+    if (data[9] !== (revision_b1 && tally_no_convergence))
+      fail($sformatf("%s: STATUS bit 9 reads %b, expected %b%s", what, data[9], revision_b1 && tally_no_convergence,
+                     revision_b1 ? "" : " (reserved in A0)"));
   endtask
 
   // WAITING
@@ -790,6 +858,7 @@ module ulva_fec_tb;
     tally_errors = 0;
     tally_last_status = 64'd0;
     tally_done = 1'b0;
+    tally_no_convergence = 1'b0;
   endtask
 
   // Polls STATUS bit 0 until it reads the given level.
@@ -844,6 +913,39 @@ module ulva_fec_tb;
           return case_first[index] + i;
         left--;
       end
+    return -1;
+  endfunction
+
+  // The block with the given converged and at-cap bits that has the fewest LLR beats, or -1
+  function automatic int pick_outcome(input int index, input bit converged, input bit at_cap);
+    int choice;
+    choice = -1;
+    for (int i = 0; i < case_jobs[index]; i++) begin
+      int id;
+      logic [63:0] status;
+      id = case_first[index] + i;
+      status = out_memory[out_first[id] + out_beats[id] - 1][63:0];
+      if (job_whole[id] && status[22] == converged && status[23] == at_cap
+          && (choice < 0 || llr_beats[id] < llr_beats[choice]))
+        choice = id;
+    end
+    return choice;
+  endfunction
+
+  // The skip-th one-beat block of the code (0 LDPC, 1 polar), of the given LDPC rows, or -1
+  function automatic int pick_single(input int index, input int code, input int rows, input int skip);
+    int left;
+    left = skip;
+    for (int i = 0; i < case_jobs[index]; i++) begin
+      int id;
+      id = case_first[index] + i;
+      if (job_whole[id] && llr_beats[id] == 1 && int'(job_descriptor[id][1:0]) == code
+          && (code == 1 || int'(job_descriptor[id][21:16]) == rows)) begin
+        if (left == 0)
+          return id;
+        left--;
+      end
+    end
     return -1;
   endfunction
 
@@ -1024,6 +1126,9 @@ module ulva_fec_tb;
     repeat (4) @(posedge pclk);
     run_cases(CASE_LIMIT_3);
     apb_write(CONFIG_ADDRESS, CONFIG_RESET);
+    if (tally_noconv == 0)
+      fail({"cases ", CASE_NO_EARLY_STOP, " and ", CASE_LIMIT_3, " have no block that stops at its cap unconverged"});
+    check_no_convergence_bit("after blocks that stopped at their cap without converging");
   endtask
 
   // Three blocks finish, the fourth is held at the output and the fifth is loading.
@@ -1231,8 +1336,323 @@ module ulva_fec_tb;
     check_counters("after the APB reset");
   endtask
 
+  // BLOCK ENDS
+  task automatic wait_descriptors(input int position, input bit required);
+    for (int i = 0; job_pointer < position; i++) begin
+      @(negedge clk);
+      if (i > 400) begin
+        if (required)
+          fail($sformatf("descriptors up to queued job %0d not taken within 400 cycles", position));
+        break;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic check_trace_reaches(input int cycle, input string what);
+    if (cycle < 0 || cycle_count - cycle > TRACE_DEPTH - 4)
+      fail({what, ": edge not in the trace"});
+  endtask
+
+  task automatic check_ready_held(input int first, input int last, input string what);
+    check_trace_reaches(first, what);
+    for (int cycle = first; cycle <= last; cycle++)
+      if (!ready_trace[cycle % TRACE_DEPTH] || !valid_trace[cycle % TRACE_DEPTH])
+        fail($sformatf("%s: in_valid %b in_ready %b at edge %0d, %0d edges after the first beat",
+                       what, valid_trace[cycle % TRACE_DEPTH], ready_trace[cycle % TRACE_DEPTH], cycle, cycle - first));
+  endtask
+
+  // in_ready at the last beat of queued job POSITION, which must be the last beat that the writer
+  // can take before a buffer is freed, while in_valid is held high.
+  task automatic check_space_end(input int position, input int shape, input string what);
+    int last;
+    int previous;
+    bit joined;
+    bit [2:0] seen;
+
+    last = llr_end_cycle[position];
+    previous = llr_before_cycle[position];
+    check_trace_reaches(previous, what);
+    if (last < 0 || cycle_count < last + 3)
+      fail({what, ": block end checked before it was traced"});
+    joined = last == previous + 1;
+    if ((shape == AFTER_BEAT && !joined) || (shape == AFTER_GAP && joined))
+      fail($sformatf("%s: last beat taken %0d edges after the beat before it", what, last - previous));
+    seen = {ready_trace[(last - 2) % TRACE_DEPTH], ready_trace[(last - 1) % TRACE_DEPTH], ready_trace[last % TRACE_DEPTH]};
+
+    if (joined) begin
+      if (!seen[1])
+        fail({what, ": in_ready low at the edge that took the beat before the last"});
+      if (revision_b1 && seen[0])
+        fail({what, ": B1 in_ready still high at the edge that took the last beat of the space"});
+      if (!revision_b1 && !seen[0])
+        fail({what, ": in_ready low at the edge that took the last beat of the space"});
+    end else begin
+      if (!valid_trace[(last - 1) % TRACE_DEPTH])
+        fail({what, ": in_valid was not held before the only beat of the space"});
+      if (revision_b1 && seen != 3'b010)
+        fail($sformatf("%s: B1 in_ready reads %b at the two edges before the only beat of the space and at its own, expected 010",
+                       what, seen));
+      if (!revision_b1 && seen[1:0] != 2'b01)
+        fail($sformatf("%s: in_ready reads %b at the edge before the only beat of the space and at its own, expected 01",
+                       what, seen[1:0]));
+    end
+
+    for (int cycle = last + 1; cycle <= last + 2; cycle++)
+      if (ready_trace[cycle % TRACE_DEPTH])
+        fail($sformatf("%s: in_ready high %0d edges after the last beat of the space", what, cycle - last));
+  endtask
+
+  // Each case queues its jobs while the LLR stream is held, so that the writer knows its whole
+  // space before the first beat. The stream then runs without a gap, and blocks past the space
+  // are presented while in_ready is low.
+  task automatic test_ready();
+    int size_36;
+    int size_8;
+    int size_2;
+    int polar;
+    int long_first;
+    int long_second;
+    int single_4;
+    int single_6;
+    int polar_first;
+    int polar_second;
+    int base;
+
+    load_case("lifting_z36", size_36);
+    load_case("lifting_z8", size_8);
+    load_case("lifting_z2", size_2);
+    load_case("polar_sizes", polar);
+    long_first = pick_job(size_36, 40, 0);
+    long_second = pick_job(size_8, 10, 0);
+    single_4 = pick_single(size_2, 0, 4, 0);
+    single_6 = pick_single(size_2, 0, 6, 0);
+    polar_first = pick_single(polar, 1, 0, 0);
+    polar_second = pick_single(polar, 1, 0, 1);
+
+    // two long blocks in one space, then a one-beat block alone
+    base = send_total;
+    llr_stop_at = base;
+    out_stop_at = base;
+    queue_job(long_first);
+    queue_job(long_second);
+    queue_job(single_6);
+    wait_descriptors(base + 2, 1);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 2, 0, 10000);
+    repeat (40) @(negedge clk);
+    if (llr_start_cycle[base + 1] != llr_end_cycle[base] + 1)
+      fail("gap between two long blocks of one space");
+    check_ready_held(llr_start_cycle[base], llr_before_cycle[base + 1], "two long blocks");
+    check_space_end(base + 1, AFTER_BEAT, "second long block");
+    if (llr_pointer != base + 2)
+      fail("one-beat block taken while both buffers were full");
+    out_stop_at = NEVER;
+    wait_llr_pointer(base + 3, 0, 100000);
+    repeat (4) @(negedge clk);
+    check_space_end(base + 2, AFTER_GAP, "one-beat LDPC block alone");
+    wait_idle(100000);
+
+    // a long block and a one-beat block in one space, a long block alone, a one-beat polar block alone
+    base = send_total;
+    llr_stop_at = base;
+    out_stop_at = base + 1;
+    queue_job(long_second);
+    queue_job(single_4);
+    queue_job(long_second);
+    queue_job(polar_first);
+    wait_descriptors(base + 2, 1);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 2, 0, 10000);
+    repeat (4) @(negedge clk);
+    check_ready_held(llr_start_cycle[base], llr_end_cycle[base], "long block before a one-beat block");
+    check_space_end(base + 1, AFTER_BEAT, "one-beat LDPC block after a long block");
+    wait_llr_pointer(base + 3, 0, 100000);
+    repeat (40) @(negedge clk);
+    check_ready_held(llr_start_cycle[base + 2], llr_before_cycle[base + 2], "long block alone");
+    check_space_end(base + 2, AFTER_BEAT, "long block that fills the last buffer");
+    if (llr_pointer != base + 3)
+      fail("one-beat polar block taken while both buffers were full");
+    out_stop_at = NEVER;
+    wait_llr_pointer(base + 4, 0, 100000);
+    repeat (4) @(negedge clk);
+    check_space_end(base + 3, AFTER_GAP, "one-beat polar block alone");
+    wait_idle(100000);
+
+    // two one-beat LDPC blocks in one space
+    base = send_total;
+    llr_stop_at = base;
+    queue_job(single_6);
+    queue_job(single_4);
+    wait_descriptors(base + 2, 1);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 2, 0, 10000);
+    repeat (4) @(negedge clk);
+    check_space_end(base + 1, AFTER_BEAT, "two one-beat LDPC blocks");
+    wait_idle(100000);
+
+    // Two one-beat polar blocks. The second mask may wait for the first block's beat, so the
+    // second block may have a space of its own.
+    base = send_total;
+    llr_stop_at = base;
+    queue_job(polar_first);
+    queue_job(polar_second);
+    wait_descriptors(base + 2, 0);
+    llr_stop_at = NEVER;
+    wait_llr_pointer(base + 2, 0, 10000);
+    repeat (4) @(negedge clk);
+    check_space_end(base + 1, AFTER_ANY, "two one-beat polar blocks");
+    wait_idle(100000);
+    check_counters("after the block-end cases");
+
+    // long blocks of every lifting size with in_valid held high
+    run_cases("lifting_z120", "lifting_z96", "lifting_z80", "lifting_z36", "lifting_z8", "lifting_z2");
+  endtask
+
+  // STATUS bit 9. In A0 it must read 0 at every step.
+  task automatic test_sticky();
+    int steady;
+    int early;
+    int capped;
+    int figure;
+    int converged;
+    int converged_at_cap;
+    int unconverged_early;
+    int unconverged;
+    int unfinished;
+    int base;
+    int beats_before;
+    bit outcome [8];
+    logic [31:0] data;
+
+    load_case("lifting_z8", steady);
+    load_case(CASE_NO_EARLY_STOP, early);
+    load_case("r1_cap0", capped);
+    load_case("figure_polar_cap2", figure);
+    converged = pick_outcome(steady, 1, 0);
+    converged_at_cap = pick_outcome(early, 1, 1);
+    unconverged_early = pick_outcome(early, 0, 1);
+    unconverged = pick_outcome(capped, 0, 1);
+    unfinished = pick_outcome(figure, 0, 1);
+    if (converged < 0 || converged_at_cap < 0 || unconverged_early < 0 || unconverged < 0 || unfinished < 0)
+      fail("a case lacks a block of the outcome that this run needs");
+
+    // converged blocks, then one converged at its cap with early stop off
+    apb_expect(STATUS_ADDRESS, 32'd0, "STATUS reset value");
+    queue_job(converged);
+    queue_job(pick_job(steady, 10, 0));
+    wait_idle(100000);
+    check_counters("after converged blocks");
+    apb_write(CONFIG_ADDRESS, 32'h0000_3F01);
+    repeat (4) @(posedge pclk);
+    queue_job(converged_at_cap);
+    wait_idle(100000);
+    check_counters("after a block that converged at its cap");
+
+    // stopped at the cap without converging
+    queue_job(unconverged_early);
+    wait_idle(100000);
+    check_counters("after a block that stopped at its cap without converging");
+    check_no_convergence_bit("after a block that stopped at its cap without converging");
+    apb_write(CONFIG_ADDRESS, CONFIG_RESET);
+    repeat (4) @(posedge pclk);
+
+    // held over later blocks and over writes of zero to bit 9
+    queue_job(converged);
+    queue_job(pick_job(steady, 10, 1));
+    wait_idle(100000);
+    check_counters("after converged blocks that follow");
+    apb_write(STATUS_ADDRESS, 32'h0000_0000);
+    check_counters("after a write of zero to STATUS");
+    clear_done();
+    check_counters("after a write of one to bit 8 alone");
+    queue_job(converged);
+    wait_idle(100000);
+    clear_no_convergence();
+    check_counters("after a write of one to bit 9 alone");
+
+    // W1C of bit 9 swept across the cycle in which a block sets it
+    for (int offset = 0; offset < 8; offset++) begin
+      clear_no_convergence();
+      out_stop_at = send_total;
+      queue_job(unconverged);
+      for (int i = 0; !out_valid; i++) begin
+        @(negedge clk);
+        if (i > 20000)
+          fail("block stopped at its cap gave no output");
+      end
+      @(posedge pclk);
+      @(negedge clk);
+      out_stop_at = NEVER;
+      wait_idle(1000);
+      repeat (offset) @(posedge pclk);
+      apb_write(STATUS_ADDRESS, 32'h0000_0200);
+      repeat (8) @(posedge pclk);
+      apb_read(STATUS_ADDRESS, data);
+      outcome[offset] = data[9];
+      tally_no_convergence = data[9];
+      apb_expect(NOCONV_ADDRESS, tally_noconv, "NOCONV during the W1C sweep");
+    end
+    $display("STATUS bit 9 after W1C at pclk offsets 0 to 7: %b%b%b%b%b%b%b%b",
+             outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]);
+    if (revision_b1 ? (!outcome[0] || outcome[7]) : outcome.or())
+      fail($sformatf("STATUS bit 9 after W1C at pclk offsets 0 to 7 reads %b%b%b%b%b%b%b%b",
+                     outcome[0], outcome[1], outcome[2], outcome[3], outcome[4], outcome[5], outcome[6], outcome[7]));
+    for (int offset = 1; offset < 8; offset++)
+      if (outcome[offset] && !outcome[offset - 1])
+        fail("STATUS bit 9 set again by a W1C that came later");
+
+    // Core reset alone while a block that would stop at its cap decodes and the next one loads.
+    // The last finished block stopped at its cap, so a false block-done event would set bit 9.
+    if (tally_no_convergence || !tally_last_status[23] || tally_last_status[22])
+      fail("the core reset case needs bit 9 clear after a block that stopped at its cap");
+    base = send_total;
+    queue_job(unfinished);
+    queue_job(pick_job(steady, 10, 0));
+    wait_llr_pointer(base + 1, 4, 100000);
+    if (out_pointer != base || out_valid)
+      fail("the block that would stop at its cap finished before the core reset");
+    core_reset_assert(0.45);
+    wait_core_reset_bit(1'b1);
+    apb_expect(STATUS_ADDRESS, expected_status() | 32'd1, "STATUS in a core reset alone");
+    core_reset_release(0.55);
+    wait_core_reset_bit(1'b0);
+    check_counters("after a core reset alone");
+    queue_job(converged);
+    wait_idle(100000);
+    check_counters("after the block that follows the core reset");
+
+    // bit 9 set is kept over a core reset
+    queue_job(unconverged);
+    wait_idle(100000);
+    check_counters("after a block that stopped at its cap without converging");
+    core_reset_idle();
+    check_counters("after a core reset with bit 9 set");
+
+    // APB reset alone in mid-traffic, with bit 9 set and the last block stopped at its cap
+    base = send_total;
+    queue_job(converged);
+    queue_job(pick_job(steady, 10, 0));
+    out_stop_at = base;
+    wait_llr_pointer(base + 1, 2, 100000);
+    apb_reset_now();
+    beats_before = beats_taken;
+    repeat (3) @(posedge pclk);
+    if (beats_taken == beats_before)
+      fail("no LLR beat taken during the APB reset");
+    apb_reset_release(0.6);
+    apb_expect(STATUS_ADDRESS, 32'd0, "STATUS after an APB reset alone");
+    apb_expect(BLOCKS_ADDRESS, 32'd0, "BLOCKS after an APB reset alone");
+    apb_expect(NOCONV_ADDRESS, 32'd0, "NOCONV after an APB reset alone");
+    @(negedge clk);
+    out_stop_at = NEVER;
+    wait_idle(100000);
+    check_counters("after the blocks that follow the APB reset");
+  endtask
+
   initial begin : scenario
     int seed;
+    string revision;
 
     checking = 0;
     abandon_request = 0;
@@ -1274,6 +1694,8 @@ module ulva_fec_tb;
     status_count = 0;
     beats_taken = 0;
     inside_block = 0;
+    block_remaining = 0;
+    last_take_cycle = -1;
     out_waiting = 0;
     out_waiting_beat = '0;
     job_disabled_guard = 0;
@@ -1282,10 +1704,18 @@ module ulva_fec_tb;
     tally_errors = 0;
     tally_last_status = 64'd0;
     tally_done = 0;
+    tally_no_convergence = 0;
     apb_up_edges = 0;
     release_holds();
     set_flow(0, 0, 0);
 
+    revision = "A0";
+    void'($value$plusargs("revision=%s", revision));
+    case (revision)
+      "A0":    revision_b1 = 0;
+      "B1":    revision_b1 = 1;
+      default: fail({"unknown revision ", revision});
+    endcase
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -1321,6 +1751,8 @@ module ulva_fec_tb;
       "illegal":      run_cases("illegal", "length");
       "r1":           test_r1();
       "saturation":   run_cases("sat_plus31", "sat_minus31", "sat_minus32", "sat_degree23");
+      "ready":        test_ready();
+      "sticky":       test_sticky();
       default:        fail({"unknown test ", test_name});
     endcase
 

@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ulva_fec.toml
 JOBS ?= 8
 
-.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci signoff
+.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci own-checks signoff
 
 all: signoff
 
@@ -27,10 +27,19 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 include flow/flow.mk
 include scripts/checks.mk
+
+# OWN CHECKS
+# Every check runs on the final results of FLOW_VARIANT, even after one fails.
+OWN_CHECKS = check-floorplan-final check-vt check-spares check-scan-shift check-reset-x
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 ci: model-test ci-function place check-floorplan early

@@ -1,27 +1,39 @@
-CHECK_RESULTS ?= build/flow/results/asap7/ulva_fec/base
-CHECK_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
-CHECK_DB ?= $(CHECK_RESULTS)/3_place.odb
-CHECK_WORK ?= build/checks
+FLOW_VARIANT ?= base
+CHECK_RESULTS ?= build/flow/results/asap7/ulva_fec/$(FLOW_VARIANT)
+CHECK_WORK ?= build/checks/$(FLOW_VARIANT)
 PYTHON ?= python3
 OPENROAD_PYTHON = openroad -python -exit
 
-.PHONY: check-reset-x check-reset-x-rtl check-vt check-spares check-bad-inputs
+.PHONY: check-floorplan-final check-vt check-spares check-scan-shift check-reset-x check-reset-x-rtl check-bad-inputs
 
 # OWN SIGN-OFF CHECKS
-check-reset-x:
-	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/reset_x
+# These read the results of a finished flow and build nothing. Keep-outs are
+# judged on the placed database, because the hold buffers of the SRAM inputs
+# may use them once the clock tree is in. Chains are judged on the final one.
+check-floorplan-final:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(CHECK_RESULTS)/2_floorplan.odb --placed $(CHECK_RESULTS)/3_place.odb \
+	  --chains $(CHECK_RESULTS)/3_3_scan_chains.txt --scan-database $(CHECK_RESULTS)/6_final.odb
 
-# Icarus does not compile the present RTL, so this fails until it does.
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(CHECK_RESULTS)/6_final.v
+	$(OPENROAD_PYTHON) scripts/check_vt.py $(CHECK_RESULTS)/6_final.odb
+
+check-spares:
+	$(OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_RESULTS)/6_final.odb --config flow/config.mk --tree
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_RESULTS)/6_final.v --work $(CHECK_WORK)/scan_shift
+
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_RESULTS)/1_2_yosys.v --work $(CHECK_WORK)/reset_x_synth
+	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_RESULTS)/6_final.v --work $(CHECK_WORK)/reset_x_final
+
+# Icarus 13 stops on four constructs of the present RTL, so the netlists
+# above are the check until those are rewritten.
 check-reset-x-rtl:
 	$(PYTHON) scripts/check_reset_x.py --rtl --work $(CHECK_WORK)/reset_x_rtl
 
-check-vt:
-	$(PYTHON) scripts/check_vt.py $(CHECK_NETLIST)
-	$(OPENROAD_PYTHON) scripts/check_vt.py $(CHECK_DB)
-
-check-spares:
-	$(OPENROAD_PYTHON) scripts/check_spares.py $(CHECK_DB) --config flow/config.mk
-
 # CHECKS ON SPOILED INPUTS
 check-bad-inputs:
-	scripts/tests/bad_inputs.sh $(CHECK_NETLIST) $(CHECK_DB) $(CHECK_WORK)/bad
+	scripts/tests/bad_inputs.sh $(CHECK_RESULTS) $(CHECK_WORK)/bad

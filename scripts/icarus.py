@@ -28,8 +28,8 @@ def cell_models(check, work):
 
     # The kit ships models for RVT only. LVT and SLVT cells have the same
     # functions, so each file is written again under their names.
-    # Flop and latch outputs get 10 ps, because the clock buffers have no
-    # delay: a flop whose clock passes more buffers or a clock gate than its
+    # Flop and latch outputs get 10 ps. The clock buffers have no delay here,
+    # so a flop whose clock passes more buffers or a clock gate than its
     # neighbour's would otherwise take the neighbour's new value.
     models = work / "cells"
     models.mkdir(parents=True, exist_ok=True)

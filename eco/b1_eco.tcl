@@ -1,0 +1,402 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# A0 DATABASE
+read_db $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+set touched {}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc inputs {inst} {
+  return [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+# REGISTERS BY NAME
+# Yosys names a flop after its register and appends the cell type after a
+# dollar sign. OpenROAD escapes the brackets of a bus bit.
+set registers {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  dict set registers [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    utl::error FLW 950 "Register $name is not in the A0 database."
+  }
+  return [dict get $registers $name]
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm QN] getNet]
+}
+
+# The last stage of a two-flop synchronizer is the flop of the instance whose
+# output reaches no other flop of it. Hold buffers and an inverter may stand
+# between the stages.
+proc reaches {net targets {depth 8}} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {$inst in $targets} { return 1 }
+    if {$depth > 0 && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] &&
+        [reaches [[$inst findITerm Y] getNet] $targets [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc synchronizer_output {prefix} {
+  global registers
+  set stages [dict values [dict filter $registers key $prefix.*]]
+  set last [lmap inst $stages { if {[reaches [output_net $inst] $stages]} continue; set inst }]
+  if {[llength $stages] != 2 || [llength $last] != 1} {
+    utl::error FLW 951 "Synchronizer $prefix does not have two stages in a row."
+  }
+  return [lindex $last 0]
+}
+
+# NETS THROUGH BUFFERS
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc port_behind {net} {
+  set source [driver_through_buffers $net]
+  set ports [$source getBTerms]
+  if {[llength $ports] != 1} { return "" }
+  return [[lindex $ports 0] getName]
+}
+
+# An input port's net after its input buffer.
+proc buffered_port {name} {
+  global block
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Instances in the fan-in of a pin, up to registers and ports.
+proc fanin {iterm depth} {
+  set found {}
+  set pending [list [list $iterm $depth]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry pin level
+    set net [$pin getNet]
+    if {$net eq "NULL" || $level == 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[is_register $inst] || $inst in $found} continue
+    lappend found $inst
+    foreach input [inputs $inst] { lappend pending [list $input [expr {$level - 1}]] }
+  }
+  return $found
+}
+
+# Ports and registers that a pin depends on.
+proc support {iterm} {
+  set sources {}
+  foreach inst [concat [list [$iterm getInst]] [fanin $iterm 12]] {
+    foreach input [inputs $inst] {
+      set net [$input getNet]
+      if {$net eq "NULL"} continue
+      foreach port [$net getBTerms] { lappend sources [$port getName] }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [is_register [$driver getInst]]} { lappend sources [[$driver getInst] getName] }
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# CONNECTIONS
+# Spares and their tie nets are dont_touch, which odb enforces on connect and
+# disconnect, so the flag is lifted for the edit and set again after it.
+proc connect_pin {iterm net} {
+  global touched
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend touched $old
+  }
+  $iterm connect $net
+  lappend touched $net
+  foreach object $held { $object setDoNotTouch 1 }
+  utl::info FLW 952 "[$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
+}
+
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 953 "Net $name exists already."
+  }
+  return $net
+}
+
+# FREE SPARES
+# A spare is free while every input is on its group's tie net and a gate's
+# output is open.
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [string match spare_*_tie [$net getName]]}]
+}
+
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    if {[$inst findITerm $pin] eq "NULL"} { return "" }
+    set net [[$inst findITerm $pin] getNet]
+  }
+  return ""
+}
+
+set free_gates {}
+set free_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    if {[on_tie [$inst findITerm D]] && [clock_port [$inst findITerm CLK]] eq "pclk"} {
+      lappend free_flops $inst
+    }
+    continue
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ![on_tie $iterm]} { set free 0 }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match TIE* $master]} { set free 0 }
+  }
+  if {$free && ![string match TIE* $master]} { lappend free_gates $inst }
+}
+utl::info FLW 954 "Free spares: [llength $free_gates] gates, [llength $free_flops] pclk flops."
+
+# The nearest free spare of a kind (NOR2x1, say), taken from the pool.
+proc take_spare {kind place} {
+  global free_gates
+  set best ""
+  foreach inst $free_gates {
+    if {![string match ${kind}_* [[$inst getMaster] getName]]} continue
+    if {$best eq "" || [distance [centre $inst] $place] < [distance [centre $best] $place]} { set best $inst }
+  }
+  if {$best eq ""} {
+    utl::error FLW 955 "No free spare $kind is left."
+  }
+  set free_gates [lsearch -all -inline -not -exact $free_gates $best]
+  return $best
+}
+
+proc gate {kind place pins} {
+  set inst [take_spare $kind $place]
+  dict for {pin net} $pins { connect_pin [$inst findITerm $pin] $net }
+  return $inst
+}
+
+global_route -start_incremental
+
+# LLR READY LEAD
+# The lead value goes from 1 to 2 by swapping the nets of the two kept tie
+# cells: the tie-high then drives lead[1] and the tie-low lead[0].
+set tie_high [$block findInst u_lead.u_lead_bit0]
+set tie_low [$block findInst u_lead.u_lead_bit1]
+if {$tie_high eq "NULL" || $tie_low eq "NULL" ||
+    ![string match TIEHI* [[$tie_high getMaster] getName]] || ![string match TIELO* [[$tie_low getMaster] getName]]} {
+  utl::error FLW 956 "The lead tie cells u_lead.u_lead_bit0 (TIEHI) and u_lead.u_lead_bit1 (TIELO) are not in the A0 database."
+}
+set lead_bit0 [[$tie_high findITerm H] getNet]
+set lead_bit1 [[$tie_low findITerm L] getNet]
+connect_pin [$tie_high findITerm H] $lead_bit1
+connect_pin [$tie_low findITerm L] $lead_bit0
+
+# NO-CONVERGENCE FLAG SOURCES
+# Every register of the flag's cone gives its inverted output (QN). The APB
+# reset is the D net of prst_prev, which follows it.
+set toggle_sync_n [output_net [synchronizer_output u_apb.u_done_sync]]
+set reference_n [output_net [register u_apb.done_reference]]
+set core_in_reset_n [output_net [synchronizer_output u_apb.u_core_reset_sync]]
+set at_cap_n [output_net [register u_apb.u_done_event.done_at_cap]]
+set converged_n [output_net [register u_apb.u_done_event.done_converged]]
+set apb_reset [[[register u_apb.prst_prev] findITerm D] getNet]
+set write_data [buffered_port {pwdata[9]}]
+
+# The STATUS write decode is taken from the clear term of block_done (bit 8),
+# the AND of pwdata[8], the STATUS address and the write access.
+set clear_gate ""
+foreach inst [fanin [[register u_apb.block_done] findITerm D] 6] {
+  if {[is_buffer $inst]} continue
+  foreach input [inputs $inst] {
+    if {[port_behind [$input getNet]] eq {pwdata[8]}} { set clear_gate $inst }
+  }
+}
+if {$clear_gate eq "" || ![string match AND3* [[$clear_gate getMaster] getName]]} {
+  utl::error FLW 957 "The clear term of u_apb.block_done is not an AND3 with pwdata\[8\]; the ECO was written for the A0 netlist."
+}
+set status_select ""
+set status_write ""
+foreach input [inputs $clear_gate] {
+  if {[port_behind [$input getNet]] eq {pwdata[8]}} continue
+  set sources [support $input]
+  if {{pwdata[8]} in $sources} {
+    utl::error FLW 958 "A write decode input of [$clear_gate getName] depends on pwdata\[8\]."
+  }
+  if {"psel" in $sources} {
+    set status_write [$input getNet]
+  } elseif {[llength [lsearch -all -inline -not -glob $sources {paddr*}]] == 0} {
+    set status_select [$input getNet]
+  }
+}
+if {$status_select eq "" || $status_write eq ""} {
+  utl::error FLW 959 "The STATUS select and write access are not found at [$clear_gate getName]."
+}
+
+# STATUS bit 9 is read through the AOI21 in front of prdata[9]. Its B input
+# is the inverted read enable, and A1 AND A2 is the inverted value of bit 9.
+set read_flop [register {u_apb.prdata[9]}]
+set read_net [driver_through_buffers [[$read_flop findITerm D] getNet]]
+set read_gate [[$read_net getFirstOutput] getInst]
+if {![string match AOI21* [[$read_gate getMaster] getName]]} {
+  utl::error FLW 960 "prdata\[9\] is not driven by an AOI21; the ECO was written for the A0 netlist."
+}
+set read_term [[$read_gate findITerm A2] getNet]
+
+# SPARE FLOP
+# The nearest free pclk spare flop to the registers of the cone keeps its
+# clock and scan connections, and its QN becomes the inverted flag.
+set cone [list [register u_apb.block_done] $read_flop $clear_gate [register u_apb.done_reference]]
+set x 0
+set y 0
+foreach inst $cone {
+  lassign [centre $inst] cx cy
+  set x [expr {$x + $cx / [llength $cone]}]
+  set y [expr {$y + $cy / [llength $cone]}]
+}
+set flag_flop ""
+foreach inst $free_flops {
+  if {$flag_flop eq "" || [distance [centre $inst] [list $x $y]] < [distance [centre $flag_flop] [list $x $y]]} { set flag_flop $inst }
+}
+if {$flag_flop eq ""} {
+  utl::error FLW 961 "No free pclk spare flop is left."
+}
+set place [centre $flag_flop]
+set flag_n [output_net $flag_flop]
+
+# SET TERM
+set toggle_both_low [new_net b1_toggle_both_low]
+set toggle_differs [new_net b1_toggle_differs]
+set event_n [new_net b1_done_event_n]
+set at_cap [new_net b1_at_cap]
+set set_n [new_net b1_no_convergence_set_n]
+set flag_set [new_net b1_no_convergence_set]
+gate NOR2x1 $place [list A $toggle_sync_n B $reference_n Y $toggle_both_low]
+gate AOI21x1 $place [list A1 $toggle_sync_n A2 $reference_n B $toggle_both_low Y $toggle_differs]
+gate NAND2x1 $place [list A $core_in_reset_n B $toggle_differs Y $event_n]
+gate INVx2 $place [list A $at_cap_n Y $at_cap]
+gate NAND2x1 $place [list A $at_cap B $converged_n Y $set_n]
+gate NOR2x1 $place [list A $event_n B $set_n Y $flag_set]
+
+# HOLD TERM
+# The flag holds unless STATUS is written with bit 9 set.
+set write_access_n [new_net b1_status_write_n]
+set write_access [new_net b1_status_write]
+set flag_hold [new_net b1_no_convergence_hold]
+gate NAND2x1 $place [list A $status_select B $status_write Y $write_access_n]
+gate INVx2 $place [list A $write_access_n Y $write_access]
+gate AOI21x1 $place [list A1 $write_access A2 $write_data B $flag_n Y $flag_hold]
+
+# NEXT STATE
+# Cleared while the APB side is in reset, like the other STATUS bits.
+set flag_keep_n [new_net b1_no_convergence_keep_n]
+set flag_next [new_net b1_no_convergence_next]
+gate NOR2x1 $place [list A $flag_set B $flag_hold Y $flag_keep_n]
+gate NOR2x1 $place [list A $apb_reset B $flag_keep_n Y $flag_next]
+connect_pin [$flag_flop findITerm D] $flag_next
+
+# READ PATH
+# A2 of the read gate takes its old term AND NOT (STATUS select AND flag),
+# so that bit 9 reads the flag when STATUS is read.
+set read_term_n [new_net b1_read_bit9_term_n]
+set flag [new_net b1_no_convergence_flag]
+set read_term_new [new_net b1_read_bit9_term]
+gate INVx2 $place [list A $read_term Y $read_term_n]
+gate INVx2 $place [list A $flag_n Y $flag]
+gate AOI21x1 $place [list A1 $status_select A2 $flag B $read_term_n Y $read_term_new]
+connect_pin [$read_gate findITerm A2] $read_term_new
+
+utl::info FLW 962 [format "Flag register %s at (%.2f, %.2f) um." [$flag_flop getName] \
+  [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
+
+# ROUTING
+# Every net that gained or lost a pin loses its old wires, so that the router
+# connects it again. No cell moves, so only the metal layers change.
+set touched [lsort -unique $touched]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 963 "The ECO left unrouted nets."
+}
+
+# FILL
+# The same step as the flow's 6_1_fill.
+if {$::env(USE_FILL)} {
+  density_fill -rules $::env(FILL_CONFIG)
+}
+
+# SUPPLIES
+# global_connect skips dont_touch cells, so the lead ties are lifted for it.
+foreach inst [list $tie_high $tie_low] { $inst setDoNotTouch 0 }
+global_connect
+foreach inst [list $tie_high $tie_low] { $inst setDoNotTouch 1 }
+
+# B1 RESULTS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(ECO_BASE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,141 @@
+include = "signoff/ulva_fec.limits.toml"
+design = "eco/design_b1.json"
+# The A0 database with the ECO, so the same time-outs as A0.
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/ulva_fec/b1/1_2_yosys.v"
+odb = "build/flow/results/asap7/ulva_fec/b1/6_final.odb"
+gds = "build/flow/results/asap7/ulva_fec/b1/6_final.gds"
+
+# METAL-ONLY CHANGE
+# B1 is the routed A0 database with spare cells rewired in M1 and above. No
+# cell is added or moved, and the clock tree is the A0 tree.
+[frozen]
+start = "build/flow/results/asap7/ulva_fec/base/6_final.odb"
+keep = ["logic", "placement", "base_layers", "pins", "outline", "clock_tree"]
+except = ["spare_*", "u_apb.prdata[9]", "u_writer.in_ready_q", "u_writer.in_take_q"]
+reason = "the B1 ECO: a pclk spare flop holds the no-convergence flag and prdata[9] reads it; the swapped lead ties change the next state of in_ready_q and in_take_q"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# PORT BUDGETS NOT IN THE LOCKED LIMITS
+# The reverse handshakes take their bus's budget, and every port is driven by a
+# BUFx4 and loads 4 fF, as the plan's port section states. In shift mode every
+# port has 40% of the 10 ns scan period.
+[[timing.port]]
+name = ["in_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["job_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+
+# The scan ports keep a budget in functional mode too, where the last flop
+# of each chain drives scan_out: chain 7 runs on pclk and takes the APB's
+# budget, the others the LLR port's.
+[[timing.port]]
+name = ["scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out[7]"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop reset synchronizer in each clock domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode routes the reset pins around their synchronizers so that the tester owns reset; both pins are held inactive while the chains shift"
+
+# CONFIGURATION, PCLK TO CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_toggle"]
+reason = "toggle that flips on every CONFIG write and once after an APB reset, taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.job_enable", "u_apb.early_stop", "u_apb.iteration_limit"]
+reason = "CONFIG values held in pclk and copied into clk only when the synchronized toggle differs from the core reference"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.done_reference"]
+reason = "acknowledge toggle of the block-done event, taken back into clk by a two-flop synchronizer; the next status beat waits for it"
+
+# BLOCK DONE, CLK TO PCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_done_event.done_toggle"]
+reason = "block-done toggle, flipped when a status beat is taken and held until acknowledged, taken into pclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_done_event.done_converged", "u_apb.u_done_event.done_at_cap", "u_apb.u_done_event.done_error"]
+reason = "last block's result bits, held with the block-done toggle and sampled in pclk only on an edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_done_event.core_reset_level"]
+reason = "core reset level for STATUS bit 0 and for masking the block-done edge detector, taken into pclk by a two-flop synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are inserted and stitched in layout; the RTL declares the ports and ties the outputs low"

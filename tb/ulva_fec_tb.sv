@@ -172,6 +172,8 @@ module ulva_fec_tb;
   int  beats_taken;
   bit  inside_block;
   int  block_remaining;                 // beats of the current block not yet taken
+  int  length_error_cycle;              // edge of the last in_last of a block with a length error
+  bit  after_length_error;
   bit  out_waiting;
   logic [64:0] out_waiting_beat;
   bit  job_disabled_guard;
@@ -436,7 +438,7 @@ module ulva_fec_tb;
     int   unfinished;
     bit   abandoned;
     bit   status_shown;
-    bit   ended_early;
+    bit   length_error_end;
     bit   in_ready_before;
     bit   out_valid_before;
     logic [64:0] expected;
@@ -464,6 +466,7 @@ module ulva_fec_tb;
       blocks_unloaded = 0;
       inside_block = 0;
       block_remaining = 0;
+      after_length_error = 0;
       out_waiting = 0;
     end
 
@@ -502,7 +505,10 @@ module ulva_fec_tb;
           else fail("in_ready high before the descriptor of the next block was taken");
       end else begin
         // In B1 in_ready may be low only when the last beat of the block is already in flight.
-        assert (!checking || !inside_block || in_ready || (block_remaining == 1 && in_ready_before))
+        // A block with a length error ends on an in_last that the writer did not count on, so the
+        // beat in flight after it is taken as the next block's first beat, and that block may then
+        // wait for a buffer with in_ready low.
+        assert (!checking || !inside_block || in_ready || after_length_error || (block_remaining == 1 && in_ready_before))
           else fail($sformatf("B1: in_ready low inside a block with %0d beats left (in_ready %b in the cycle before)",
                               block_remaining, in_ready_before));
       end
@@ -517,6 +523,8 @@ module ulva_fec_tb;
 
     in_ready_before = in_ready;
     out_valid_before = out_valid;
+    if (in_ready)
+      after_length_error = 0;
 
     // JOB PORT
     unfinished = legal_descriptors - blocks_written;
@@ -548,7 +556,7 @@ module ulva_fec_tb;
     end
 
     // LLR PORT
-    ended_early = 0;
+    length_error_end = 0;
     if (in_taken) begin
       beats_taken++;
       id = send_job[llr_pointer];
@@ -557,8 +565,10 @@ module ulva_fec_tb;
       inside_block = block_remaining > 0;
       if (llr_beat == counted - 1)
         blocks_written++;
-      if (llr_beat == 0)
+      if (llr_beat == 0) begin
         llr_start_cycle[llr_pointer] = cycle_count;
+        after_length_error = revision_b1 && length_error_cycle == cycle_count - 1;
+      end
       llr_beat++;
       if (llr_beat == llr_beats[id]) begin
         segments_taken++;
@@ -566,7 +576,9 @@ module ulva_fec_tb;
           blocks_filled++;
         llr_end_cycle[llr_pointer] = cycle_count;
         llr_before_cycle[llr_pointer] = last_take_cycle;
-        ended_early = llr_beats[id] < llr_counted[id];
+        length_error_end = llr_beats[id] != llr_counted[id];
+        if (length_error_end)
+          length_error_cycle = cycle_count;
         llr_pointer++;
         llr_beat = 0;
       end
@@ -580,8 +592,8 @@ module ulva_fec_tb;
       assert (!checking || !in_ready || blocks_filled - blocks_unloaded - int'(status_shown) < 2)
         else fail($sformatf("B1: in_ready high while both channel buffers hold blocks not unloaded (%0d filled, %0d unloaded)",
                             blocks_filled, blocks_unloaded));
-      // An early in_last ends a block that the writer still counted as longer, after in_ready was set.
-      assert (!checking || !in_ready || ended_early || legal_descriptors > segments_taken)
+      // in_ready was set before the writer saw the in_last of a block with a length error.
+      assert (!checking || !in_ready || length_error_end || legal_descriptors > segments_taken)
         else fail("B1: in_ready high before the descriptor of the block of the next beat was taken");
     end
     while (llr_pointer < send_total && llr_beats[send_job[llr_pointer]] == 0)
@@ -1695,6 +1707,8 @@ module ulva_fec_tb;
     beats_taken = 0;
     inside_block = 0;
     block_remaining = 0;
+    length_error_cycle = -1;
+    after_length_error = 0;
     last_take_cycle = -1;
     out_waiting = 0;
     out_waiting_beat = '0;

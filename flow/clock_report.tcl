@@ -12,6 +12,8 @@ if {[file exists $::env(RESULTS_DIR)/6_final.spef] && $stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
   set parasitics "extracted"
 } else {
+  # The tree step's own estimate of clock wires (cts_pre.tcl).
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

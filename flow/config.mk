@@ -26,10 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 # Slow corner, LVT first. RVT is loaded only for the cells that the RTL
 # instantiates (clock gate, lead ties), and flow.mk bars it from mapping.
+# SLVT is barred too until setup repair after the clock tree.
 # The stock adder map (FAx1, HAxp5) is slower than what ABC builds from plain
 # gates at this period.
 export CORNER = WC
-export ASAP7_USE_VT ?= LVT RVT
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 909
@@ -80,6 +81,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 # CLOCK TREE
 # Timing is repaired in cts_post.tcl, after the SDC has been read again with
 # the tree built. The hold margin is on top of the SDC's 8 ps uncertainty.
+# BUFx12f through the tree under a BUFx24 root: on this placement it gave
+# 73 ps of register skew and 412 ps of median latency at SS, against 85 ps
+# and 445 ps with the stock BUFx24 throughout (run record of the tree).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

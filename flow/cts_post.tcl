@@ -3,12 +3,18 @@ source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own beside its pins, driven from the
-# net that feeds the nearest leaf buffer of its tree. Its clock then arrives
-# with the registers' rather than ahead of them. Clock gates are not crossed,
-# so an SRAM stays on its ungated branch.
-proc leaf_buffers {net} {
-  set leaves {}
+# Each SRAM gets a clock buffer of its own beside its pin, fed from the
+# tree net whose arrival puts the SRAM about 80 ps ahead of the registers at
+# SS. The SRAM inputs need 50 ps of hold and are driven straight from
+# registers, so an early SRAM clock saves their hold buffers, and the read
+# data (218 ps) gains the same time toward its capture registers. Branches
+# behind clock gates are not tapped.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+proc tree_buffers {net} {
+  set buffers {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
@@ -18,45 +24,64 @@ proc leaf_buffers {net} {
       if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
+      lappend buffers $inst
       lappend queue $output
-      foreach load [$output getITerms] {
-        if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
-          lappend leaves $inst
-          break
-        }
-      }
     }
   }
-  return $leaves
+  return $buffers
 }
 
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  if {[lsearch -exact [get_property $pin clocks] [get_clocks clk]] < 0} continue
+  lappend flop_arrivals [get_property $pin arrival_max_rise]
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+set sram_lead 80.0
+set target [expr {$median - $sram_lead}]
+utl::info FLW 936 [format "Register clock at SS: median %.1f ps, SRAM target %.1f ps." $median $target]
+
+# Candidate taps cost their miss of the target plus 0.3 ps for each micron
+# of wire to the SRAM's buffer, which is about what that wire adds.
+set buffer_delay 25.0
 set hung 0
 foreach {name net_name} $::sram_clock_nets {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [box_centre [$pin getBBox]] pin_x pin_y
 
-  set nearest {}
-  foreach leaf [leaf_buffers [$block findNet $net_name]] {
-    lassign [box_centre [$leaf getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $leaf]
+  set best {}
+  foreach tap [tree_buffers [$block findNet $net_name]] {
+    if {[string match sram_clock_buffer_* [$tap getName]]} continue
+    lassign [box_centre [$tap getBBox]] x y
+    set distance [to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set arrival [late_arrival [$tap getName]/Y]
+    set cost [expr {abs($arrival + $buffer_delay - $target) + 0.3 * $distance}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $tap $arrival $distance]
     }
   }
-  if {![llength $nearest]} {
-    utl::error FLW 932 "no leaf buffer on $net_name for SRAM $name"
+  if {![llength $best]} {
+    utl::error FLW 932 "no clock buffer on $net_name for SRAM $name"
   }
-  set leaf [lindex $nearest 1]
+  lassign $best cost tap arrival distance
 
-  set master [$leaf getMaster]
+  set master [$tap getMaster]
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$hung]
   set net [odb::dbNet_create $block sram_clock_$hung]
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -70,15 +95,17 @@ foreach {name net_name} $::sram_clock_nets {
   }
   $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
+  utl::info FLW 937 [format "SRAM %s on %s (%.1f ps at its output, %.0f um away)." $name [$tap getName] $arrival $distance]
   incr hung
 }
 global_connect
+detailed_placement
 utl::info FLW 933 "Hung $hung SRAM clock pins on the register tree."
 
 # TIMING REPAIR
 # The port budgets count from the registers' mean clock arrival, which the
-# SDC can only find now that the tree is built.
-set ::clock_tree_built 1
+# SDC can only find now that the tree is built, so it is read again with
+# the SRAMs on the tree.
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -90,7 +117,12 @@ foreach corner {slow fast} {
 # Setup repair is bounded. On the first full pass the worst paths (the shift
 # network stages) gained nothing after about 200 moves, and the repair then
 # ran on without end. The misses that are left stand in the run records.
+# Synthesis and placement map to LVT only. Setup repair may swap critical
+# cells to SLVT, which the specification allows up to 28% of cells. Hold
+# repair stays on LVT, whose buffers give more delay each.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -max_iterations 300
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

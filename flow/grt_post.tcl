@@ -8,7 +8,9 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -max_iterations 300
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement

@@ -13,9 +13,14 @@ proc bus_bits {name} {
   return $names
 }
 
+# A pin runs ten wire widths along its layer's direction: into the die from
+# the south edge on M5, from the west edge on M4.
 proc pin_shape {layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [to_microns [$layer getWidth]]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list [expr {10 * $width}] $width]
+  }
   return [list $width [expr {10 * $width}]]
 }
 

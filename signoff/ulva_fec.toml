@@ -1,5 +1,8 @@
 include = "signoff/ulva_fec.limits.toml"
 design = "design.json"
+# About 120,000 cells after the tree and hold repair, so every tool gets four
+# times its usual time-out.
+patience = 4
 
 # The flow variant whose database is judged: -D variant=timing for another.
 [vars]

@@ -8,7 +8,7 @@ B1_RTL := $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(B1_SOURCES))
 B1_DESIGN := $(CURDIR)/eco/design_b1.json
 B1_SIGNOFF_CONFIG := signoff/ulva_fec_b1.toml
 
-.PHONY: b1-rtl b1-synth b1-eco b1 b1-signoff check-base-xor
+.PHONY: b1-rtl b1-synth b1-eco b1 b1-views b1-signoff check-base-xor
 
 $(B1_RTL_DIR)/.patched: eco/b1.patch $(B1_SOURCES)
 	rm -rf $(B1_RTL_DIR)
@@ -45,6 +45,21 @@ b1-eco:
 	$(B1_ORFS) do-6_report do-gds
 
 b1: b1-synth b1-eco
+
+# B1 HAND-OFF VIEWS
+# The same views as A0, from the B1 results.
+B1_VIEWS := $(FLOW_WORK)/views/b1
+
+b1-views:
+	mkdir -p $(B1_VIEWS)
+	for corner in slow fast; do \
+	  $(B1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_CORNER=$$corner VIEWS_DIR=$(B1_VIEWS) \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	cp $(B1_RESULTS)/6_final.gds $(B1_VIEWS)/ulva_fec.gds
+	cp $(B1_RESULTS)/6_final.v $(B1_VIEWS)/ulva_fec.v
+	cp $(B1_RESULTS)/6_final.spef $(B1_VIEWS)/ulva_fec.spef
+	cp constraints/func.sdc constraints/shift.sdc $(B1_VIEWS)/
 
 # B1 SIGN-OFF
 b1-signoff: b1

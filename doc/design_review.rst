@@ -67,8 +67,10 @@ First review
      - Beats-remaining compare across the queued next block against a lead value on kept tie
        cells behind a wrapper; both revisions' timing is in the interface specification,
        one-beat blocks included.
-     - Bench run ``lifting`` (one-beat blocks, A0). The B1 bench run on the ECO patch is not
-       built yet.
+     - Bench run ``lifting`` (one-beat blocks, A0); bench run ``ready`` in both revisions
+       (block ends of one-beat and long blocks with ``in_valid`` held high), passing under
+       ``+revision=B1`` on the patched RTL (``eco/design_b1.json``). The B1 ECO on the routed
+       database has not run yet.
    * - R7
      - The check-state write holding register overflowed at Zc 64 when the edges of a row's
        words were interleaved.
@@ -145,9 +147,9 @@ Second review
      - serious
      - B1 takes a beat with a ready latency of one cycle; A0's writer holds both rules,
        selected by the same strapped lead value.
-     - Interface specification, LLR port timing. The B1 bench run on the ECO patch is not
-       built yet; the writer's B1 rule has so far run only in the RTL author's own
-       simulation with swapped tie models.
+     - Interface specification, LLR port timing. Every bench run under ``+revision=B1``
+       checks B1's take rule and ready timing on the patched RTL, and runs ``ready`` and
+       ``sticky`` cover the block ends and STATUS bit 9.
    * - S4
      - After a core reset in mid-block, the source's remaining beats were taken as the next
        block, shifting every later block.

@@ -154,10 +154,18 @@ again.
 One-beat blocks (polar N = 32, LDPC Zc = 2 with up to 6 rows) follow the same rule over the
 space: in B1 ``in_ready`` falls after the last beat of the block before, when the one-beat block
 fills the last free buffer. When the space holds one beat and no beat is in flight, B1 raises
-``in_ready`` for one cycle.
+``in_ready`` in the next cycle, for exactly one cycle. Inside a block B1's ``in_ready`` is never
+low for two cycles running.
 
 Between blocks ``in_ready`` may fall for other reasons (no descriptor yet, a polar mask not yet
-written), never inside a block.
+written), never inside a block. A queued polar block adds to the space only once its mask is
+written, and its mask is taken only after the block before it has taken its last beat, so two
+polar blocks in a row each have a space of their own.
+
+A length error (``in_last`` before or after the counted end) cannot be foreseen, so in B1 the
+next block's first beat, launched while ``in_ready`` was high, is taken even when that block
+has no buffer or descriptor yet. ``in_ready`` then stays low inside that block until both are
+there. This is the one case in which B1's ``in_ready`` is low inside a block.
 
 Job port timing
 ---------------
@@ -227,7 +235,10 @@ The last-block bits and counters are updated from the core's block-done event a 
 cycles after the status beat has been taken.
 
 STATUS bit 8 is set by every block-done event. In B1, bit 9 is set by a block that stopped at
-its cap without converging, and is cleared by writing one. A0 reserves it and reads 0.
+its cap without converging, and is cleared by writing one. A0 reserves it and reads 0. A block
+whose status beat has not been taken when a core reset comes gives no block-done event, so it
+sets neither bit and counts nowhere. Both bits are cleared by an APB reset and kept over a core
+reset.
 
 Colliding requests
 ~~~~~~~~~~~~~~~~~~

@@ -31,6 +31,7 @@ ci-function:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # OWN CHECKS
 # Every check runs on the final results of FLOW_VARIANT, even after one fails.
@@ -45,7 +46,12 @@ own-checks:
 ci: model-test ci-function place check-floorplan early
 
 # FULL SIGN-OFF
-# The whole flow to GDS, the sign-off command and the project's own checks.
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ulva_fec
-	$(MAKE) check-reset-x check-vt check-spares
+# The whole flow to GDS and the hand-off views, then the sign-off command and
+# the own checks, then revision B1 on the A0 database. Each runs to the end,
+# and the target fails if any failed.
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ulva_fec || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	exit $$status

@@ -381,6 +381,25 @@ The static drop limit is 3% of the 0.63 V supply per rail, 18.9 mV, counted with
 256x256 macro and 1.5 mW per 256x64 macro (25 mW in all) on top of the standard cells'
 power from the workload run.
 
+Clock trees
+~~~~~~~~~~~
+
+- Both trees are built by the flow's tree builder from BUFx12f under a BUFx24 root, with
+  clock wires estimated on M5 (about 19 ohm/um rather than the platform's 51).
+- The four clock gates of the lane groups are sinks of the ``clk`` tree, and each gated
+  branch gets a tree of its own that the builder balances against the ungated registers.
+- The SRAM clock pins are taken off the net before the tree is built and hung on it
+  afterwards, each through a buffer of its own beside the pin. The buffer is fed from the
+  tree net whose arrival puts the SRAM about 80 ps ahead of the median register at SS. The
+  SRAM inputs need 50 ps of hold and are all driven from registers, so the early clock
+  saves their hold buffers, and the read data (218 ps) gains the same time toward its
+  capture registers. The SRAMs do not count toward the mean arrival that the port budgets
+  use.
+- The spare flops are leaves of their clock's tree.
+
+The block is flat: there is no hierarchy, so its own timing is the flat timing, and there is
+no level above it in this repository to share the IR-drop limit with.
+
 Spare cells
 ~~~~~~~~~~~
 

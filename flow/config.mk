@@ -26,7 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 # Slow corner, LVT first. RVT is loaded only for the cells that the RTL
 # instantiates (clock gate, lead ties), and flow.mk bars it from mapping.
-# SLVT is barred too until setup repair after the clock tree.
+# SLVT is loaded from the clock tree on (flow.mk) and barred until setup
+# repair after the tree.
 # The stock adder map (FAx1, HAxp5) is slower than what ABC builds from plain
 # gates at this period.
 export CORNER = WC

@@ -22,18 +22,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -exit'
 
-.PHONY: synth floorplan place grt cts route final views early check-floorplan check-scan
+# Synthesis and placement read LVT and RVT only. Loaded but barred, the
+# SLVT library still changes what synthesis maps, so it is loaded from the
+# clock tree on, where setup repair may use it.
+ORFS_EARLY = $(ORFS) ASAP7_USE_VT='LVT RVT'
+
+.PHONY: synth floorplan place grt cts route eco-timing final views early check-floorplan
 
 synth:
-	$(ORFS) synth
+	$(ORFS_EARLY) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/results/synth.v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth_report.tcl RUN_LOG_NAME_STEM=1_4_synth_report
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(ORFS_EARLY) floorplan
 
 place: floorplan
-	$(ORFS) place
+	$(ORFS_EARLY) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 
 grt: place
@@ -61,7 +66,18 @@ route: cts
 	$(ORFS) route
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_4_pictures
 
-final: route
+# TIMING ECO
+# What the repairs at placement parasitics left is repaired on the routed
+# database with extracted parasitics, and the touched nets are routed again.
+# The result replaces the routed database ahead of fill and GDS.
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+eco-timing: route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
+
+final: eco-timing
 	$(ORFS) finish
 	$(call clock_reports,6_final)
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=6_pictures
@@ -80,10 +96,6 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ulva_fec.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/ulva_fec.spef
 	cp constraints/func.sdc constraints/shift.sdc $(FLOW_VIEWS)/
-
-# SCAN
-check-scan:
-	$(PYTHON) scripts/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v --work build/checks/scan_shift
 
 # PICTURES
 # A small layout picture of any stage for runs/, reduced with ImageMagick.

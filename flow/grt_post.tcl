@@ -11,7 +11,12 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -max_iterations 300
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing_helper -hold
+# Hold is not repaired here. With global-route parasitics the repair in run
+# base-4 took about 3 s an iteration and was still gaining 3 ps of TNS an
+# iteration after 800 iterations (-max_iterations does not bound it), and
+# its worst endpoint (a spare flop's scan input) never moved. Hold repaired
+# after the tree stands, and what is left is repaired on the routed
+# database with extracted parasitics (eco_timing.tcl).
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

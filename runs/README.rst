@@ -131,3 +131,33 @@ committed state.
      - --
      - --
      - ``place_timing.rst``
+   * - base-4
+     - 6f64de8, flow 651dde8
+     - placement
+     - +13.6
+     - 0
+     - --
+     - --
+     - --
+     - 13,295
+     - ``clock_tree.rst``
+   * - base-4 tree
+     - same run, tree hooks of 651dde8
+     - clock tree
+     - +3.0
+     - --
+     - +12.4 (SS), +6.5 (FF)
+     - --
+     - --
+     - 13,695
+     - ``clock_tree.rst``
+   * - base-4 route
+     - same run, flow 8166983 (no hold repair at global route)
+     - global route
+     - -46.0
+     - --
+     - -73.9 (SS), -86.8 (FF)
+     - 0
+     - --
+     - 14,388 (before repair)
+     - ``clock_tree.rst``

@@ -67,6 +67,29 @@ Of the 9,473 hold buffers, 2,909 end on scan inputs (SI), 2,623 ahead of logic, 
 flop data pins and 159 on SRAM write data, counted by following each buffer's output to
 its first cell that is not a hold buffer.
 
+Global route
+------------
+Global route of the same run had no overflow (28.3% of the resources used, M2 the fullest
+at 42.4%, M7 at 3.0%). With global-route parasitics setup fell to -171.9 ps on the reverse
+network's input stage, and the bounded repair after global route took it to -43.4 ps with
+16 endpoints failing.
+
+Hold came back with global-route parasitics: 1,914 endpoints, worst -77.4 ps on a spare
+flop's scan input in the ``pclk`` chain. The repair after global route then took about 3 s an
+iteration. After 830 iterations (40 minutes) it was still gaining about 3 ps of TNS an
+iteration, and its worst endpoint had not moved. A second attempt with ``-max_iterations
+400`` passed iteration 420, since that option does not bound the hold repair, so the step was
+stopped again and rerun without hold repair (flow 8166983); hold left after
+the tree is repaired on the routed database with extracted parasitics instead
+(``flow/eco_timing.tcl``). From the rerun's log::
+
+    [INFO FLW-0940] After repair at slow: setup -46.0 ps, hold -73.9 ps.
+    [INFO FLW-0940] After repair at fast: setup 176.9 ps, hold -86.8 ps.
+
+The spare flop's path met hold by 33.3 ps at FF with placement parasitics after the tree,
+and the ``pclk`` tree reaches its 251 sinks with 361 um of average sink wire, so its skew is
+the first suspect; it has not been traced with routed parasitics yet.
+
 Open
 ----
 - The tree's skew grew from 73 ps in the trial to 99.7 ps once repair had resized its

@@ -14,47 +14,55 @@ keeps the review findings and the tests that cover them.
 
 ## Targets and results
 
-Figures come from the runs named; `runs/README.rst` lists every run. Placed timing is at SS
-with ideal clocks, placement parasitics, scan flops, 5% derates and 27 ps of uncertainty.
+Figures come from the runs named; `runs/README.rst` lists every run. Timing is at SS for
+setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
+uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | placed WNS -21.5 ps, TNS -40 ps (target: no worse than -45 ps at placement) | CI trial 2 of commit 6f64de8 (`make place`) |
+| core clock at SS | 909 ps | placed WNS +13.6 ps; after the tree +3.0 ps; at global route -46.0 ps | `base-4` |
+| hold at SS and FF | no negative slack | after the tree +12.4 ps (SS), +6.5 ps (FF); at global route -73.9 ps (SS), -86.8 ps (FF) | `base-4` |
+| clock tree | built from the plan | register skew 99.7 ps, median latency 412 ps at SS (placement parasitics); SRAMs 40 to 55 ps ahead of the registers | `base-4`, `runs/clock_tree.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,827 cells after synthesis | CI trial 2 |
-| outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600), 47.3% | `base-2` |
-| SLVT share | at most 28% of cells | 0% (LVT only) | `check_vt` on `timing-5` |
-| spare cells | about 2% of cell area, a group in every 25 um square | 1.99% in 68 groups, every one of 54 free squares covered (SRAM pin keep-outs not counted as free) | `check_spares` on `timing-5` |
-| global-route overflow | 0 | 0 | `base-2` |
-| testbench | every run passes | 12 runs, 16 of 16 items | `signoff --only bench` |
-| coverage | 90% of lines and branches | passed (3 of 3 items) | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 on commit 6f64de8 | `signoff --only mutants` in CI trial 2 |
-| signal routing | M1 to M7 | M7 set as top layer; not routed yet | |
-| hold at FF, clock tree, IR drop, DRC, LVS | sign-off | not run yet | |
-| B1 base-layer XOR | zero differences | not built yet | |
-
+| outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600); 48.4% at floorplan with scan flops, macros and taps | `check_floorplan` on `base-4` |
+| SLVT share | at most 28% of cells | 0% after the tree (LVT, six RVT cells) | `base-4` |
+| spare cells | about 2% of cell area, a group in every 25 um square | 1.99% in 68 groups at placement, every free 25 um square covered; 1.6% of the larger cell area after the tree and repair | `check_spares` on `timing-5`, stand-in run of the own checks |
+| global-route overflow | 0 | 0 | `base-4` |
+| testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` pass on the patched RTL | `signoff --only bench` |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
+| signal routing | M1 to M7 | detailed route of `base-4` running at the time of this commit | |
+| IR drop, DRC, LVS, whole sign-off | sign-off | not run yet | |
+| B1 base-layer XOR | zero differences | check written (`scripts/check_base_xor.py`); B1 not built on a routed A0 yet | |
 
 ## Status
 
-The design is **not signed off**. No `signoff run` of the whole design has been made: the
-clock tree, routing and GDS are not finished, so every layout, timing and deck check is
-still open. What stands, from the commit that carries this README:
+The design is **not signed off**. What stands, from the commit that carries this README:
 
 - Closed: specification, interface specification and review table; reference model and
-  generated cases; full RTL at 32 lanes; testbench (12 runs) with mutants and coverage
-  passing; constraints by mode passing `signoff --early` (lock, placement, sdc,
-  constrained, exceptions) on the placed database; flow through placement with scan flops,
-  spare cells and the designed floorplan and power grid; placed timing at SS within 5% of
-  the period (WNS -21.5 ps with scan flops, `make place` on commit 6f64de8).
-- Open: the clock tree (first trial: 291 ps of skew on the
-  register tree, WNS -362 ps on the older RTL); routing, GDS and the whole sign-off run; the
-  B1 ECO and its bench; the hand-off views. RTL freeze has not been declared.
-- Known weak: Icarus does not compile the RTL, so the four-state reset check runs on the
-  synthesized netlist only; the mutants check passes at 27 of 30 against a bar of 26; the
-  spare-flop placement on clock-tree leaves and the scan shift simulation on a final
-  netlist have not been run.
+  generated cases; full RTL at 32 lanes; testbench (12 runs in A0, 12 under B1) with mutants
+  and coverage passing; constraints by mode passing `signoff --early`; flow through clock
+  tree and global route with scan flops, spare cells, the designed floorplan, power grid and
+  clock trees; the project's own checks, each seen to fail on spoiled inputs
+  (`make check-bad-inputs`); the B1 RTL patch, ECO script and sign-off configuration.
+- Open: detailed route, GDS and the whole `signoff run` of A0; the post-route timing ECO
+  (`flow/eco_timing.tcl`, written, not yet run); hold after global route (-86.8 ps at FF);
+  the B1 ECO on a routed A0 database; the hand-off views (`make views`, written, not yet run).
+- Known weak: Icarus does not compile the RTL (two non-constant indexes into packed
+  two-dimensional arrays and two enum assignments from `?:`, in `ulva_deinterleave.sv`,
+  `ulva_engine.sv` and `ulva_polar_walk.sv`), so the four-state reset check runs on the
+  synthesized and final netlists and `make check-reset-x-rtl` fails; the mutants check
+  passes at 27 of 30 against a bar of 26; the own checks have run on a stand-in for the
+  final database (an older RTL's global-route database), not on this RTL's.
 
+### RTL freeze
+
+The RTL is frozen at commit 6f64de8, the RTL of run `base-4`. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its commit. The first
+such change waiting is the four-line rewrite that lets Icarus compile the RTL for the
+reset check in RTL mode.
 
 ## Tools
 
@@ -68,12 +76,16 @@ ROM generator import it) and `pytest`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run signoff/ulva_fec.toml --only lock,design,bench,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run signoff/ulva_fec.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check and `signoff run --early` on the placed database |
 | `make bench` | the testbench through `signoff` (lock, design, bench) |
 | `make place` | synthesis, floorplan and placement in `build/flow/` |
 | `make grt` | global route of the placed design, with the congestion map |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
-| `make signoff` | the whole flow and `signoff run`, outside CI |
+| `make final` | clock tree, routing, the post-route timing ECO, fill and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC |
+| `make own-checks` | the project's own checks on a variant's final results |
+| `make b1` | the B1 patch on a copy of the RTL, and the B1 ECO on the A0 routed database |
+| `make signoff` | the whole flow, `signoff run`, the own checks and B1's sign-off, outside CI |
 
 `.ci/run` installs what the tests need and calls `make ci`.
 

@@ -161,3 +161,13 @@ committed state.
      - --
      - 14,388 (before repair)
      - ``clock_tree.rst``
+   * - base-4 final
+     - same run, ``make final`` without the timing ECO
+     - GDS
+     - -74.8
+     - -2,391
+     - -79.4 (SS), -91.2 (FF)
+     - 0
+     - 4 (router)
+     - 14,519
+     - ``route_base4.rst``

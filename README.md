@@ -20,9 +20,9 @@ uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | placed WNS +13.6 ps; after the tree +3.0 ps; at global route -46.0 ps | `base-4` |
-| hold at SS and FF | no negative slack | after the tree +12.4 ps (SS), +6.5 ps (FF); at global route -73.9 ps (SS), -86.8 ps (FF) | `base-4` |
-| clock tree | built from the plan | register skew 99.7 ps, median latency 412 ps at SS (placement parasitics); SRAMs 40 to 55 ps ahead of the registers | `base-4`, `runs/clock_tree.rst` |
+| core clock at SS | 909 ps | routed WNS -74.8 ps, TNS -2,391 ps (flow's extraction); placed +13.6 ps, after the tree +3.0 ps, at global route -46.0 ps | `base-4` |
+| hold at SS and FF | no negative slack | routed -79.4 ps (SS), -91.2 ps (FF); after the tree +12.4 ps (SS), +6.5 ps (FF) | `base-4` |
+| clock tree | built from the plan | routed register skew 143.5 ps on `clk` and 166.2 ps on `pclk` at SS; 99.7 ps on `clk` with placement parasitics; SRAMs 40 to 55 ps ahead of the registers | `base-4`, `runs/clock_tree.rst`, `runs/route_base4.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,827 cells after synthesis | CI trial 2 |
@@ -33,7 +33,7 @@ uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flo
 | testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` pass on the patched RTL | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
-| signal routing | M1 to M7 | detailed route of `base-4` running at the time of this commit | |
+| signal routing | M1 to M7 | M2 to M7 used, nothing above; 4 router violations left (M4 spacing at the SRAM stacks); no antenna violation; 630 slew misses | `base-4 final` |
 | IR drop, DRC, LVS, whole sign-off | sign-off | not run yet | |
 | B1 base-layer XOR | zero differences | check written (`scripts/check_base_xor.py`); B1 not built on a routed A0 yet | |
 
@@ -47,9 +47,14 @@ The design is **not signed off**. What stands, from the commit that carries this
   tree and global route with scan flops, spare cells, the designed floorplan, power grid and
   clock trees; the project's own checks, each seen to fail on spoiled inputs
   (`make check-bad-inputs`); the B1 RTL patch, ECO script and sign-off configuration.
-- Open: detailed route, GDS and the whole `signoff run` of A0; the post-route timing ECO
-  (`flow/eco_timing.tcl`, written, not yet run); hold after global route (-86.8 ps at FF);
-  the B1 ECO on a routed A0 database; the hand-off views (`make views`, written, not yet run).
+- Routed: run `base-4` has a routed database and GDS (WNS -74.8 ps, hold -91.2 ps at FF,
+  4 router violations, 630 slew misses). `runs/route_base4.rst` gives the causes: clock
+  nets routed at single width below the M5 estimate that the trees were built against, and
+  abutting SRAMs in the stacks.
+- Open: the whole `signoff run` of A0 was started on that database and had not finished
+  when this was committed; the post-route timing ECO (`flow/eco_timing.tcl`, written, not
+  yet run); the B1 ECO on a routed A0 database; the hand-off views (`make views`, written,
+  not yet run).
 - Known weak: Icarus does not compile the RTL (two non-constant indexes into packed
   two-dimensional arrays and two enum assignments from `?:`, in `ulva_deinterleave.sv`,
   `ulva_engine.sv` and `ulva_polar_walk.sv`), so the four-state reset check runs on the

@@ -170,4 +170,4 @@ committed state.
      - 0
      - 4 (router)
      - 14,519
-     - ``route_base4.rst``
+     - ``route_base4.rst``, ``signoff_base4.rst``

@@ -4,8 +4,8 @@ First whole sign-off run (base-4)
 ``signoff run signoff/ulva_fec.toml -j 8 --record --out build/signoff/ulva_fec`` was started
 on the routed database and GDS of run ``base-4`` (``route_base4.rst``), without the
 post-route timing ECO, at the end of the session. The table holds every check that had
-finished when this record was committed, 26 minutes into the run. Checks still running then:
-rtl, gatesim, mutants, power, ir, routing, drc, goals, faults and record.
+finished when this record was committed, 44 minutes into the run. Checks still running then:
+rtl, mutants, ir, routing, drc, goals, faults and record.
 
 ===========  ======  =============================================================
 check        result  figure or first failing item
@@ -25,6 +25,8 @@ constrained  pass    19 of 19
 exceptions   pass    3 of 3
 sdc          pass    21 of 21
 macros       pass    11 of 11
+power        pass    4 of 4 (workload on the final netlist; figure not read yet)
+gatesim      pass    24 of 24 (synthesized and final netlists)
 grid         fail    4 supply pins of the two kept lead ties on no net
 lvs          fail    1 short, VDD to VSS
 electrical   fail    630 slew misses at SS, 676 at FF (worst 0.518 ns, limit 0.32 ns)

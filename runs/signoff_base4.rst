@@ -3,9 +3,10 @@ First whole sign-off run (base-4)
 
 ``signoff run signoff/ulva_fec.toml -j 8 --record --out build/signoff/ulva_fec`` was started
 on the routed database and GDS of run ``base-4`` (``route_base4.rst``), without the
-post-route timing ECO, at the end of the session. The table holds every check that had
-finished when this record was committed, 44 minutes into the run. Checks still running then:
-rtl, mutants, ir, routing, drc, goals, faults and record.
+post-route timing ECO, at the end of the session. It ended after 53 minutes with
+``SIGNOFF FAIL``: 20 checks passed, 8 failed (grid, routing, ir, drc, lvs, slack, clocks,
+electrical), and frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
+``runs/signoff.csv`` holds its 18 figures (power 112.6 mW, cell area 14,335 um2).
 
 ===========  ======  =============================================================
 check        result  figure or first failing item
@@ -27,6 +28,13 @@ sdc          pass    21 of 21
 macros       pass    11 of 11
 power        pass    4 of 4 (workload on the final netlist; figure not read yet)
 gatesim      pass    24 of 24 (synthesized and final netlists)
+rtl          pass    6 of 6
+mutants      pass    2 of 2
+goals        pass    2 of 2 (1,610 and 616 cycles an iteration)
+routing      fail    4 M4 spacing at the abutting SRAMs; 1 VDD to VSS short on M8
+                     at 18.360, 8.342 um
+drc          fail    power grid above M6: M7.W.2 229, V8.S.1-2 44,297, V8.W.1 4,104
+ir           error   stopped on the lead ties' supply pins on no net; no figure
 grid         fail    4 supply pins of the two kept lead ties on no net
 lvs          fail    1 short, VDD to VSS
 electrical   fail    630 slew misses at SS, 676 at FF (worst 0.518 ns, limit 0.32 ns)
@@ -59,9 +67,11 @@ Diagnosis and next steps
 - grid: the lead ties keep dont_touch from synthesis and ``global_connect`` skips them.
   ``flow/pdn.tcl`` joins their supply pins since b416a61 (tried in a floorplan run of its
   own); the fix reaches the layout at the next placement.
-- lvs: the short has not been located; the check wrote no place for it. The two lead ties
-  with unjoined supply pins are the first suspects, since their rails are drawn over the
-  VDD and VSS rows while the database gives their pins no net.
+- lvs and routing: the short is on M8 at 18.360, 8.342 um, in the power mesh near the
+  die's south-west corner, where the M8 grid of its own meets the M9 straps. The DRC misses
+  are all in the same part of the grid (V8 spacing and width in the M8 to M9 via arrays,
+  M7 width in the M6 to M9 stacks). The grid above M6 is the next power work, with wider
+  cut pitches, and ir runs again once the lead ties are joined.
 - slack, electrical and clocks share a cause found in ``route_base4.rst``: clock nets routed
   at single width below the M5 estimate that the trees were built and repaired against,
   and no repair after routing. The three port-register skew misses are spare flops, which

@@ -34,7 +34,7 @@ uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flo
 | coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
 | signal routing | M1 to M7 | M2 to M7 used, nothing above; 4 router violations left (M4 spacing at the SRAM stacks); no antenna violation; 630 slew misses | `base-4 final` |
-| whole sign-off | SIGNOFF PASS | first run on `base-4` started; 17 checks passed (power and gatesim among them) and 5 failed (grid, lvs, electrical, slack, clocks) when committed; IR drop, DRC, routing, rtl and mutants still running | `runs/signoff_base4.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 8 fail (grid, routing, ir, drc, lvs, slack, clocks, electrical); power 112.6 mW; IR drop not measured (stopped on the lead ties) | `runs/signoff_base4.rst` |
 | B1 base-layer XOR | zero differences | check written (`scripts/check_base_xor.py`); B1 not built on a routed A0 yet | |
 
 ## Status
@@ -51,13 +51,12 @@ The design is **not signed off**. What stands, from the commit that carries this
   4 router violations, 630 slew misses). `runs/route_base4.rst` gives the causes: clock
   nets routed at single width below the M5 estimate that the trees were built against, and
   abutting SRAMs in the stacks.
-- Sign-off: the first whole `signoff run` of A0 on that database had passed 17 checks and
-  failed 5 (grid, lvs, electrical, slack, clocks) when this was committed, with IR drop,
-  DRC, routing, rtl and mutants still running (`runs/signoff_base4.rst`). Every miss
-  stands in `signoff/pending`.
-- Open: the post-route timing ECO (`flow/eco_timing.tcl`, written, not yet run); the B1 ECO
-  on a routed A0 database; the hand-off views (`make views`, written, not yet run); the
-  LVS short between VDD and VSS, not located yet.
+- Sign-off: the first whole `signoff run` of A0 on that database ended SIGNOFF FAIL with
+  20 checks passed and 8 failed: grid, routing, ir, drc, lvs, slack, clocks and electrical
+  (`runs/signoff_base4.rst`). Every miss stands in `signoff/pending`.
+- Open: the post-route timing ECO (`flow/eco_timing.tcl`, written, not yet run); the power
+  grid above M6 (a VDD to VSS short on M8 and the V8 and M7 rule misses); the B1 ECO on a
+  routed A0 database; the hand-off views (`make views`, written, not yet run).
 - Known weak: Icarus does not compile the RTL (two non-constant indexes into packed
   two-dimensional arrays and two enum assignments from `?:`, in `ulva_deinterleave.sv`,
   `ulva_engine.sv` and `ulva_polar_walk.sv`), so the four-state reset check runs on the

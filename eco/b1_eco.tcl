@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 proc register {name} {
   global registers
   if {![dict exists $registers $name]} {
-    utl::error FLW 950 "Register $name is not in the A0 database."
+    utl::error FLW 970 "Register $name is not in the A0 database."
   }
   return [dict get $registers $name]
 }
@@ -68,7 +68,7 @@ proc synchronizer_output {prefix} {
   set stages [dict values [dict filter $registers key $prefix.*]]
   set last [lmap inst $stages { if {[reaches [output_net $inst] $stages]} continue; set inst }]
   if {[llength $stages] != 2 || [llength $last] != 1} {
-    utl::error FLW 951 "Synchronizer $prefix does not have two stages in a row."
+    utl::error FLW 971 "Synchronizer $prefix does not have two stages in a row."
   }
   return [lindex $last 0]
 }
@@ -90,15 +90,29 @@ proc port_behind {net} {
   return [[lindex $ports 0] getName]
 }
 
-# An input port's net after its input buffer.
+# An input port's net at the end of its chain of input and hold buffers, where
+# the A0 logic reads it, so that a new load keeps the hold delay that the A0
+# repair gave the port.
 proc buffered_port {name} {
   global block
   set net [[$block findBTerm $name] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set deepest $net
+  set depth 0
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry current level
+    if {$level > $depth} {
+      set deepest $current
+      set depth $level
+    }
+    foreach load [$current getITerms] {
+      if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
+        lappend pending [list [[[$load getInst] findITerm Y] getNet] [expr {$level + 1}]]
+      }
+    }
   }
-  return $net
+  return $deepest
 }
 
 # Instances in the fan-in of a pin, up to registers and ports.
@@ -156,14 +170,14 @@ proc connect_pin {iterm net} {
   $iterm connect $net
   lappend touched $net
   foreach object $held { $object setDoNotTouch 1 }
-  utl::info FLW 952 "[$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
+  utl::info FLW 972 "[$inst getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
 }
 
 proc new_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
-    utl::error FLW 953 "Net $name exists already."
+    utl::error FLW 973 "Net $name exists already."
   }
   return $net
 }
@@ -209,7 +223,7 @@ foreach inst [$block getInsts] {
   }
   if {$free && ![string match TIE* $master]} { lappend free_gates $inst }
 }
-utl::info FLW 954 "Free spares: [llength $free_gates] gates, [llength $free_flops] pclk flops."
+utl::info FLW 974 "Free spares: [llength $free_gates] gates, [llength $free_flops] pclk flops."
 
 # The nearest free spare of a kind (NOR2x1, say), taken from the pool.
 proc take_spare {kind place} {
@@ -220,7 +234,7 @@ proc take_spare {kind place} {
     if {$best eq "" || [distance [centre $inst] $place] < [distance [centre $best] $place]} { set best $inst }
   }
   if {$best eq ""} {
-    utl::error FLW 955 "No free spare $kind is left."
+    utl::error FLW 975 "No free spare $kind is left."
   }
   set free_gates [lsearch -all -inline -not -exact $free_gates $best]
   return $best
@@ -236,12 +250,13 @@ global_route -start_incremental
 
 # LLR READY LEAD
 # The lead value goes from 1 to 2 by swapping the nets of the two kept tie
-# cells: the tie-high then drives lead[1] and the tie-low lead[0].
+# cells, so that the tie-high drives lead[1] and the tie-low lead[0].
 set tie_high [$block findInst u_lead.u_lead_bit0]
 set tie_low [$block findInst u_lead.u_lead_bit1]
 if {$tie_high eq "NULL" || $tie_low eq "NULL" ||
-    ![string match TIEHI* [[$tie_high getMaster] getName]] || ![string match TIELO* [[$tie_low getMaster] getName]]} {
-  utl::error FLW 956 "The lead tie cells u_lead.u_lead_bit0 (TIEHI) and u_lead.u_lead_bit1 (TIELO) are not in the A0 database."
+    ![string match TIEHI* [[$tie_high getMaster] getName]] ||
+    ![string match TIELO* [[$tie_low getMaster] getName]]} {
+  utl::error FLW 976 "The lead ties u_lead.u_lead_bit0 (TIEHI) and u_lead.u_lead_bit1 (TIELO) are not in the A0 database."
 }
 set lead_bit0 [[$tie_high findITerm H] getNet]
 set lead_bit1 [[$tie_low findITerm L] getNet]
@@ -269,7 +284,7 @@ foreach inst [fanin [[register u_apb.block_done] findITerm D] 6] {
   }
 }
 if {$clear_gate eq "" || ![string match AND3* [[$clear_gate getMaster] getName]]} {
-  utl::error FLW 957 "The clear term of u_apb.block_done is not an AND3 with pwdata\[8\]; the ECO was written for the A0 netlist."
+  utl::error FLW 977 "The clear term of u_apb.block_done is not an AND3 with pwdata\[8\], as in the A0 netlist."
 }
 set status_select ""
 set status_write ""
@@ -277,7 +292,7 @@ foreach input [inputs $clear_gate] {
   if {[port_behind [$input getNet]] eq {pwdata[8]}} continue
   set sources [support $input]
   if {{pwdata[8]} in $sources} {
-    utl::error FLW 958 "A write decode input of [$clear_gate getName] depends on pwdata\[8\]."
+    utl::error FLW 978 "A write decode input of [$clear_gate getName] depends on pwdata\[8\]."
   }
   if {"psel" in $sources} {
     set status_write [$input getNet]
@@ -286,7 +301,7 @@ foreach input [inputs $clear_gate] {
   }
 }
 if {$status_select eq "" || $status_write eq ""} {
-  utl::error FLW 959 "The STATUS select and write access are not found at [$clear_gate getName]."
+  utl::error FLW 979 "The STATUS select and write access are not found at [$clear_gate getName]."
 }
 
 # STATUS bit 9 is read through the AOI21 in front of prdata[9]. Its B input
@@ -295,7 +310,7 @@ set read_flop [register {u_apb.prdata[9]}]
 set read_net [driver_through_buffers [[$read_flop findITerm D] getNet]]
 set read_gate [[$read_net getFirstOutput] getInst]
 if {![string match AOI21* [[$read_gate getMaster] getName]]} {
-  utl::error FLW 960 "prdata\[9\] is not driven by an AOI21; the ECO was written for the A0 netlist."
+  utl::error FLW 980 "u_apb.prdata\[9\] is not driven by an AOI21, as in the A0 netlist."
 }
 set read_term [[$read_gate findITerm A2] getNet]
 
@@ -312,10 +327,12 @@ foreach inst $cone {
 }
 set flag_flop ""
 foreach inst $free_flops {
-  if {$flag_flop eq "" || [distance [centre $inst] [list $x $y]] < [distance [centre $flag_flop] [list $x $y]]} { set flag_flop $inst }
+  if {$flag_flop eq "" || [distance [centre $inst] [list $x $y]] < [distance [centre $flag_flop] [list $x $y]]} {
+    set flag_flop $inst
+  }
 }
 if {$flag_flop eq ""} {
-  utl::error FLW 961 "No free pclk spare flop is left."
+  utl::error FLW 981 "No free pclk spare flop is left."
 }
 set place [centre $flag_flop]
 set flag_n [output_net $flag_flop]
@@ -362,7 +379,7 @@ gate INVx2 $place [list A $flag_n Y $flag]
 gate AOI21x1 $place [list A1 $status_select A2 $flag B $read_term_n Y $read_term_new]
 connect_pin [$read_gate findITerm A2] $read_term_new
 
-utl::info FLW 962 [format "Flag register %s at (%.2f, %.2f) um." [$flag_flop getName] \
+utl::info FLW 982 [format "Flag register %s at (%.2f, %.2f) um." [$flag_flop getName] \
   [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
 
 # ROUTING
@@ -375,14 +392,106 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# HELD NETS
+# A plain detailed_route routes the whole block again, which took 45 GB and
+# an hour and a half for A0, and it moves wires of nets that the ECO never
+# touched. Every other net is held instead. It is made special and its wires
+# are detached, and where it lies near a touched net its shapes are copied
+# into special wires for the router to keep clear of. Its guides go, because
+# the router rejects guides of special nets.
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set rect [$iterm getBBox]
+    set next [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    set box [expr {[llength $box] ? [merge_boxes $box $next] : $next}]
+  }
+  return $box
+}
+
+proc merge_boxes {a b} {
+  return [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
+    [expr {max([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 3], [lindex $b 3])}]]
+}
+
+proc boxes_overlap {a b} {
+  return [expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] &&
+                [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}]
+}
+
+set margin [ord::microns_to_dbu 2.0]
+set regions {}
+foreach net $touched {
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set next [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    set box [expr {[llength $box] ? [merge_boxes $box $next] : $next}]
+  }
+  if {[llength $box]} {
+    lassign $box x0 y0 x1 y1
+    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+
+set held {}
+set detached {}
+set copied 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $touched} continue
+  lappend held $net
+  $net setSpecial
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  lappend detached $wire $net
+
+  set box [pin_box $net]
+  if {[llength [$net getBTerms]] || ![llength $box]} { set box [list 0 0 [expr {1 << 30}] [expr {1 << 30}]] }
+  set near 0
+  foreach region $regions {
+    if {[boxes_overlap $box $region]} { set near 1; break }
+  }
+  if {!$near} continue
+  incr copied
+  set copy [odb::dbSWire_create $net ROUTED]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $copy $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+}
+utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net."
+
+# The router's own pin access crashed while it wrote the access points of
+# held nets back (signal 11 in setAccessPoint), so the A0 access points are
+# used as they are.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args
+
+# The copies go, and the held nets get their own wires back unchanged.
+foreach net $held {
+  foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
+  $net clearSpecial
+}
+foreach {wire net} $detached { $wire attach $net }
+
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 963 "The ECO left unrouted nets."
+  utl::error FLW 983 "The ECO left unrouted nets."
 }
 
 # FILL

@@ -350,7 +350,9 @@ Die sides are multiples of 2.16 um, so that rows, sites and M4 tracks all fit wh
   of the width, with a 25 um channel between the pins of each pair. The left macro of each
   pair is mirrored.
 - Buffer A (three 256x64 macros) stacks against the west edge and buffer B against the east
-  edge, flush with the north edge, pins toward the core.
+  edge, flush with the north edge, pins toward the core. The macros of a stack stand ten M4
+  tracks (0.48 um) apart, because the lowest read data pin is only 48 nm above a macro's
+  lower edge and its wire needs room from the obstruction of the macro below.
 - A 10 um keep-out runs along every SRAM pin edge. It is a hard blockage in global placement
   and becomes soft before detailed placement, so that the hold buffers of the SRAM inputs can
   use it after the clock tree. What is left of each facing channel is held to half density,
@@ -370,10 +372,14 @@ Power grid
 ~~~~~~~~~~
 
 - M1 and M2 follow the rails.
-- M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch; M6 joins M9 through stacked
-  vias with a 0.078 um cut pitch, so M7 stays free for signals.
-- M8 and M9 straps (1.6 um, 21.6 um pitch) form the mesh, with the block's supply pins on M9;
-  M8 is a grid of its own joined to M9 with a 0.114 um cut pitch.
+- M5 straps (0.12 um) and M6 straps (0.288 um) at a 5.4 um pitch.
+- M7 straps (0.544 um, the widest M7 width under the 0.64 um limit) at a 21.6 um pitch, each
+  under an M9 strap of its net. They take about 6% of the M7 tracks.
+- M8 and M9 straps (1.6 um, 21.6 um pitch) form the mesh, with the block's supply pins on M9.
+- Each layer joins the next one up only: M6 to M7 and M7 to M8 with a 0.078 um cut pitch, M8 to
+  M9 with 0.114 um. The first routed run stacked M6 straight to M9, which left M7 pads wider
+  than the M7 limit, V8 arrays that broke the V8 rules, and one short where an M8 pad of one
+  net met an M8 strap of the other.
 - Every SRAM is crossed by M5 macro-grid straps (5.4 um pitch) that join its M4 supply stripes
   to the M6 straps.
 
@@ -396,6 +402,12 @@ Clock trees
   capture registers. The SRAMs do not count toward the mean arrival that the port budgets
   use.
 - The spare flops are leaves of their clock's tree.
+- After the tree, the trunk nets (clock buffer or gate to clock buffer or gate) get a
+  non-default rule: three times the least width on M4 and M5 (the kit forbids even
+  multiples), 0.16 um on M6 and M7 (the next width of their width tables), and double
+  spacing. Clock nets route on M4 to M7. In the first routed run the trunks were routed at
+  the least width, and one ``pclk`` trunk wire took 127.5 ps where the tree had been built
+  for 46 ps. Leaf nets keep the default rule.
 
 The block is flat: there is no hierarchy, so its own timing is the flat timing, and there is
 no level above it in this repository to share the IR-drop limit with.

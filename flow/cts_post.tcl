@@ -133,3 +133,42 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
+
+# CLOCK TRUNKS
+# The tree nets between clock buffers and gates get a wide rule. Routed at
+# the least width in the first routed run, one pclk trunk wire took 127.5 ps
+# against the 46 ps that the tree was built for. M4 and M5 take three times
+# the least width, because the kit forbids even multiples, and M6 and M7 the
+# next width of their width tables. Leaf nets stay at the default rule.
+create_ndr -name clock_trunk -width {M4:M5 0.072 M6:M7 0.16} -spacing {M4:M5 0.048 M6:M7 0.064}
+
+proc clock_tree_cell {inst} {
+  return [regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+set trunks 0
+set queue {}
+foreach port {clk pclk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+    set inst [$iterm getInst]
+    if {![clock_tree_cell $inst]} {
+      set trunk 0
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lappend queue [$output getNet]
+    }
+  }
+  if {$trunk} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+utl::info FLW 938 "Wide rule on $trunks clock trunk nets."

@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Hold first, because its buffers can cost setup. Both use LVT only, so the
-# routed SLVT share stays as the repair after the tree left it.
+# Slew and capacitance first (630 slew misses in run base-4, which had no
+# ECO), then hold, because its buffers can cost setup. All of it uses LVT
+# only, so the routed SLVT share stays as the repair after the tree left it.
 remove_fillers
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -hold
 repair_timing_helper -setup -max_iterations 100
 detailed_placement

@@ -34,11 +34,16 @@ foreach pair $pairs centre $::env(SRAM_PAIR_CENTRES) {
 
 # CHANNEL BUFFERS
 # Buffer A stacks against the west edge and buffer B against the east edge,
-# flush with the north edge, each with its pins towards the core.
-set stack_bottom [snap_down [expr {$core_top - 3 * $narrow_height}] $track]
+# flush with the north edge, each with its pins towards the core. The lowest
+# read data pin sits 48 nm above a macro's lower edge, so abutting macros
+# leave its wire no room to the obstruction below (four M4 spacing misses in
+# the first routed run). Ten M4 tracks are left between the macros of a stack.
+set stack_gap [expr {10 * $track}]
+set stack_pitch [expr {$narrow_height + $stack_gap}]
+set stack_bottom [snap_down [expr {$core_top - 3 * $narrow_height - 2 * $stack_gap}] $track]
 set east_x [snap_down [expr {$core_right - $narrow_width}] $site_width $core_left]
 foreach a [sram_role chan_a] b [sram_role chan_b] level {2 1 0} {
-  set y [expr {$stack_bottom + $level * $narrow_height}]
+  set y [expr {$stack_bottom + $level * $stack_pitch}]
   place_sram $a $core_left $y MY
   place_sram $b $east_x $y R0
 }

@@ -34,13 +34,25 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Slew and capacitance first (630 slew misses in run base-4, which had no
-# ECO), then hold, because its buffers can cost setup. All of it uses LVT
-# only, so the routed SLVT share stays as the repair after the tree left it.
+# ECO), then hold, because its buffers can cost setup. Setup repair may swap
+# critical cells to SLVT, as after the tree; the specification allows up to
+# 28% of cells.
 remove_fillers
+set lifted [lift_clock_rules]
 global_route -start_incremental
+source $::env(FLOW_DIR)/port_clocks.tcl
 repair_design_helper
-repair_timing_helper -hold
-repair_timing_helper -setup -max_iterations 100
+
+# Hold repair is bounded by its buffer count. With extracted parasitics it
+# stopped gaining after about 1,800 iterations in a trial on base-4 and then
+# went on inserting buffers without end, at an endpoint between two spare
+# flops whose clocks are 133 ps apart. What is left is reported below.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+  utl::warn FLW 952 "Hold repair stopped: $message"
+}
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing_helper -setup -max_iterations 300
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 detailed_placement
 
 # Every net of a new, moved or resized cell loses its wires and is routed
@@ -56,12 +68,16 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+foreach net $::port_clock_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 951 "ECO touched [dict size $touched] nets."
 global_route -end_incremental
+restore_clock_rules $lifted
 
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

@@ -1,6 +1,8 @@
 # TIMING REPAIR
 # The flow's own repair after global routing (SKIP_INCREMENTAL_REPAIR) is
 # done here instead, with the setup repair bounded as after the tree.
+source $::env(FLOW_DIR)/setup.tcl
+set lifted [lift_clock_rules]
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
@@ -20,6 +22,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+restore_clock_rules $lifted
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

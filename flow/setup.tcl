@@ -46,3 +46,25 @@ proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   return [list [to_microns [$master getWidth]] [to_microns [$master getHeight]]]
 }
+
+# CLOCK TRUNK RULE
+# Incremental global routing stopped with GRT-0183 (heap underflow in the 3D
+# maze) on a trunk net with the wide rule, although the full global route
+# handled the rule. The rule is lifted from every net around each incremental
+# route and set again after it, so that the detailed router still sees it.
+proc lift_clock_rules {} {
+  set lifted {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend lifted $net $rule
+    $net setNonDefaultRule NULL
+  }
+  return $lifted
+}
+
+proc restore_clock_rules {lifted} {
+  foreach {net rule} $lifted {
+    $net setNonDefaultRule $rule
+  }
+}

@@ -15,6 +15,7 @@ SHORTEST_ROW_UM = 14.0
 CHANNEL_DENSITY = 0.5
 FLUSH_UM = 0.3
 TOP_ROUTING_LAYER = "M7"
+STRAP_SHARE_PCT = 10.0
 SOUTH_PIN_LAYER = "M5"
 WEST_PIN_LAYER = "M4"
 CHAINS = 8
@@ -93,16 +94,26 @@ def check_floorplan(check, block, settings):
     # ROUTING LAYERS
     layer = settings.get("MAX_ROUTING_LAYER", "")
     check.figure("max_routing_layer", layer, layer == TOP_ROUTING_LAYER, "(flow setting)")
-    straps = collections.Counter()
+    # The grid's M7 straps join M6 to M8. They must run along the M7 tracks and
+    # leave at least 90% of the layer to signals.
+    core = block.getCoreArea()
+    strap_area = 0
+    across = collections.Counter()
     for net in block.getNets():
         if not net.isSpecial():
             continue
         for wire in net.getSWires():
             for shape in wire.getWires():
-                if not shape.isVia() and shape.getTechLayer().getName() == TOP_ROUTING_LAYER:
-                    straps[net.getName()] += 1
-    check.figure(f"power_shapes_on_{TOP_ROUTING_LAYER.lower()}", sum(straps.values()), not straps,
-                 "(the top signal layer carries no straps) " + " ".join(sorted(straps)))
+                if shape.isVia() or shape.getTechLayer().getName() != TOP_ROUTING_LAYER:
+                    continue
+                strap_area += shape.getDX() * shape.getDY()
+                if shape.getDX() > shape.getDY():
+                    across[net.getName()] += 1
+    share = 100.0 * strap_area / (core.dx() * core.dy())
+    check.figure(f"strap_share_{TOP_ROUTING_LAYER.lower()}_pct", share, share <= STRAP_SHARE_PCT,
+                 f"(supply straps over the core, at most {STRAP_SHARE_PCT:g}%)")
+    check.figure(f"straps_across_{TOP_ROUTING_LAYER.lower()}_tracks", sum(across.values()), not across,
+                 " ".join(sorted(across)))
 
     # KEEP-OUTS AS PLANNED
     depth = float(settings.get("SRAM_KEEPOUT", "10"))

@@ -43,11 +43,12 @@ expect_miss scan_shift_missing "not found" python3 scripts/scan_shift.py --netli
 expect_miss reset_x_missing "not found" python3 scripts/check_reset_x.py --netlist "$work/missing.v" --work "$work/reset_x"
 
 # FLOORPLAN
-for fault in aspect strap_m7 keepout_removed; do
+for fault in aspect strap_m7 strap_m7_wide keepout_removed; do
   spoil "$openroad_python scripts/tests/spoil_database.py" "$results/2_floorplan.odb" $fault "$work/$fault.odb"
 done
 expect_miss floorplan_aspect "MISS aspect_ratio" floorplan_check "$work/aspect.odb" "$results/3_place.odb"
-expect_miss floorplan_strap_m7 "MISS power_shapes_on_m7" floorplan_check "$work/strap_m7.odb" "$results/3_place.odb"
+expect_miss floorplan_strap_m7 "MISS straps_across_m7_tracks" floorplan_check "$work/strap_m7.odb" "$results/3_place.odb"
+expect_miss floorplan_strap_m7_wide "MISS strap_share_m7_pct" floorplan_check "$work/strap_m7_wide.odb" "$results/3_place.odb"
 expect_miss floorplan_keepout "MISS macro_pin_edges_without_keepout" \
   floorplan_check "$work/keepout_removed.odb" "$results/3_place.odb"
 

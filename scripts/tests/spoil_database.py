@@ -69,6 +69,14 @@ def strap_m7(block, database):
     return "one VDD strap across the core on M7"
 
 
+def strap_m7_wide(block, database):
+    core = block.getCoreArea()
+    wire = odb.dbSWire_create(block.findNet("VSS"), "ROUTED")
+    layer = database.getTech().findLayer("M7")
+    odb.dbSBox_create(wire, layer, core.xMin() + 100000, core.yMin(), core.xMin() + 140000, core.yMax(), "STRIPE")
+    return "a VSS strap 40 um wide along the M7 tracks"
+
+
 def keepout_removed(block, database):
     blockage = next(b for b in block.getBlockages() if not b.isSoft() and b.getMaxDensity() == 0)
     corner = (blockage.getBBox().xMin(), blockage.getBBox().yMin())
@@ -188,7 +196,7 @@ def slvt(block, database):
 
 
 FAULTS = {function.__name__: function for function in (
-    aspect, strap_m7, keepout_removed, macro_rotated, pin_layer, chain_break, chain_clock, chain_sync_end,
+    aspect, strap_m7, strap_m7_wide, keepout_removed, macro_rotated, pin_layer, chain_break, chain_clock, chain_sync_end,
     spare_outside_chain, spare_groups, tree_leaves, missing_group, slvt)}
 
 

@@ -41,6 +41,13 @@ remove_fillers
 set lifted [lift_clock_rules]
 global_route -start_incremental
 source $::env(FLOW_DIR)/port_clocks.tcl
+
+# With extracted parasitics the setup repair can resize but not rebuffer
+# (RSZ-0075), so long wires are buffered here, as slew misses against 60% of
+# the limit. The worst path of base-4 ended on two wires with 235 and 270 ps
+# of slew and 157 ps of wire delay. In a trial on base-4 this took setup from
+# -53.7 to -14.3 ps before routing.
+set ::env(SLEW_MARGIN) 40
 repair_design_helper
 
 # Hold repair is bounded by its buffer count. With extracted parasitics it

@@ -403,11 +403,16 @@ Clock trees
   use.
 - The spare flops are leaves of their clock's tree.
 - After the tree, the trunk nets (clock buffer or gate to clock buffer or gate) get a
-  non-default rule: three times the least width on M4 and M5 (the kit forbids even
-  multiples), 0.16 um on M6 and M7 (the next width of their width tables), and double
-  spacing. Clock nets route on M4 to M7. In the first routed run the trunks were routed at
-  the least width, and one ``pclk`` trunk wire took 127.5 ps where the tree had been built
-  for 46 ps. Leaf nets keep the default rule.
+  non-default rule with double spacing and 0.16 um on M6 and M7 (the next width of their
+  width tables). Global routing plans them at three times the least width on M4 and M5 as
+  well (the kit forbids even multiples), but M4 and M5 take rectangles only, and wide wires
+  there left RECTONLY markers that the detailed router could not mend, so it routes them at
+  the least width on those two layers. Clock nets route on M4 to M7. In the first routed
+  run the trunks were routed at the least width, and one ``pclk`` trunk wire took 127.5 ps
+  where the tree had been built for 46 ps. Leaf nets keep the default rule.
+- Incremental global routing stopped with a heap underflow (GRT-0183) on a trunk with the
+  wide rule, so the rule is lifted from the trunks around every incremental global route
+  after the first one and set again afterwards.
 
 The block is flat: there is no hierarchy, so its own timing is the flat timing, and there is
 no level above it in this repository to share the IR-drop limit with.

@@ -96,6 +96,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_pre.tcl
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -89,6 +89,9 @@ The ECO script
   The write decode and the read gate are found from ``u_apb.block_done`` and
   ``u_apb.prdata[9]`` through their fan-in. The script stops with an error where the netlist
   is not the one it was written for (an AND3 clear term, an AOI21 read gate).
+- ``pwdata[9]`` is taken at the end of its chain of input and hold buffers, where the A0 logic
+  reads it. Taken at the port's first buffer, the flag's D missed hold by 17.1 ps at the fast
+  corner.
 - A spare is free while all its inputs are on its group's tie net and a gate's output is open.
   The flag takes the free pclk spare flop nearest to the APB registers of its cone, which
   keeps its clock and scan connections, and every gate is the nearest free spare of its kind
@@ -96,15 +99,25 @@ The ECO script
   all 14 gates.
 - Connections are made with odb between ``global_route -start_incremental`` and
   ``-end_incremental``. Spares and their tie nets are dont_touch, so the flag is lifted for
-  each edit and set again. Every net that gained or lost a pin loses its wires, and
-  ``detailed_route`` connects it again.
+  each edit and set again. Every net that gained or lost a pin loses its wires.
+- Only the touched nets are routed again. A plain ``detailed_route`` works over the whole
+  block: it took 45 GB and 97 minutes for A0, and on the ECO database it held 29 GB a tenth of
+  the way into its first pass. Every other net is held for the route: it is made special and
+  its wires are detached, and where a shape lies within 5 um of a touched net's guides the
+  shapes are copied into special wires that the router keeps clear of. The copies take the
+  router's patches too, which odb's path iterator skips and which are read from a DEF of the
+  block. After the route the copies are removed and the held wires are attached again
+  unchanged. The router's pin access crashed while it wrote back the access points of held
+  nets, so the route runs with ``-no_pin_access`` on the A0 access points.
+- The router does not hold new wires to the corner spacing of special wires, so misses of that
+  rule between new wires and held wires are found only by sign-off (see the trial below).
 - The flow runs no metal fill (``USE_FILL`` is 0), and the script's fill step follows the same
   setting. The result is written as ``6_1_fill.odb`` with the A0 SDC, and the flow's
   ``do-6_report`` and ``do-gds`` give ``6_final.odb``, ``6_final.v``, ``6_final.spef`` and
   ``6_final.gds``.
 
 The lead tie cells are dont_touch, which ``global_connect`` skips, so their supply pins are
-joined with the flag lifted.
+joined with the flag lifted. In the A0 database of the trial below they are open.
 
 Build
 -----
@@ -150,12 +163,15 @@ found.
 Trials
 ------
 
-There is no routed A0 database yet. We tried the script and the checks on these databases:
+We tried the script and the checks on three databases:
 
-- ``placed A0``: ``3_place.odb`` of flow variant ``base`` at commit 6f64de8 (the present RTL,
-  with spare groups and scan), with the routing steps of the script left out.
-- ``old base``: an older spare-cell database routed to ``5_1_grt.odb``, whose APB and writer
-  parts are close to the present ones.
+- ``routed A0``: ``6_final.odb`` and ``6_final.gds`` of run base-4 (RTL 6f64de8, the frozen
+  RTL), routed without the flow's post-route timing ECO. B1 was built from it with
+  ``make b1-synth`` and ``make b1-eco`` on three threads, with ``A0_RESULTS`` and ``FLOW_WORK``
+  given on make's command line. The run record "B1 trial on the routed A0 of base-4" in
+  ``runs/`` gives its figures.
+- ``placed A0``: ``3_place.odb`` of the same RTL, with the routing steps left out.
+- ``old base``: an older spare-cell database routed to ``5_1_grt.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -163,32 +179,48 @@ There is no routed A0 database yet. We tried the script and the checks on these 
    * - run
      - database
      - result
-   * - ECO connections
-     - placed A0 and old base
-     - both found the same cone and took spare group ``0_1`` (flop ``spare_0_1_sdfhx1_2`` at
-       13.15, 39.55 um and 14 gates), 2,040 free spare gates and 68 free pclk spare flops
-   * - incremental global route
-     - old base
-     - all 28 touched nets (14 new) have guides after ``-end_incremental``, 19 s on one thread
-   * - ``signoff --only equiv``, B1 netlist against the patched RTL's synthesis
-     - placed A0 with the ECO
-     - PASS, 6 of 6 items (compared with ``scan_en`` and ``test_mode`` at 0)
-   * - the same, without the ECO
-     - placed A0
+   * - ECO
+     - routed A0
+     - spare group ``0_1`` (flop ``spare_0_1_sdfhx1_2`` at 13.15, 39.55 um and 14 gates) out
+       of 2,040 free gates and 68 free pclk flops; 111,104 nets held, 3,016 of them copied with
+       their patches; 28 nets routed in 69 s with 0 router and 0 antenna violations, 4.0 GB
+       for the router; ``b1-eco`` with report and GDS in 12.5 minutes and 5.2 GB
+   * - final report
+     - routed A0 and B1
+     - the same figures in both (slow setup -74.8 ps, fast hold -91.1 ps, hold TNS
+       -16,365 ps), which are A0's own misses
+   * - ECO endpoints, extracted, propagated clocks, flow SDC
+     - B1
+     - flag D hold +16.7 ps (fast). ``prdata[9]`` hold +43.4 ps. ``in_ready_q`` hold +45.4 ps,
+       setup +152.6 ps (slow)
+   * - ``signoff --only frozen,equiv,structure,crossings``
+     - B1 against routed A0 and the patched RTL's synthesis
+     - PASS, 4 of 4
+   * - ``check_drc`` over the touched nets' guides plus 5 um, against A0 in the same regions
+     - B1
+     - 5 markers that A0 lacks, all corner spacing between a new wire and a held wire (1 on M2,
+       4 on M3), the same five that sign-off's routing check found in an earlier trial
+   * - the same, with the nets within 5 um of the guides left routable
+     - B1 of a dropped variant, copies without patches
+     - 60 markers that A0 lacks, mostly corner spacing between moved neighbours and held wires
+   * - base-layer XOR
+     - routed A0 and B1 GDS
+     - PASS on 17 base layers in 85 s on two threads
+   * - base-layer XOR on a bad input
+     - old base GDS against a copy with one NAND2 moved by one site
+     - FAIL with 81 differences on 13 layers
+   * - ``signoff --only equiv``, without the ECO
+     - placed A0 against the patched RTL's synthesis
      - FAIL as expected: ``u_writer.in_ready_q``, ``u_writer.in_take_q`` and ``u_apb.prdata[9]``
        differ, and ``u_apb.no_convergence_flag`` has no partner
-   * - ``signoff --only frozen``
-     - placed A0 against placed A0 with the ECO
-     - PASS, 7 of 7 items, with 0 cells added, removed, resized or moved
-   * - ``signoff --only crossings,structure``
-     - placed A0 with the ECO
-     - PASS, with the spare flop as a qualified destination of ``done_at_cap``
-   * - hold and setup into the flag flop and ``prdata[9]``, ideal clocks, placement parasitics
-     - placed A0 with the ECO
-     - hold +29.9 ps (``pwdata[9]`` to the flag flop, fast corner), setup with over 5 ns to spare
-   * - base-layer XOR
-     - GDS of the old base against itself, and against a copy with one NAND2 moved by one site
-     - PASS on 17 base layers, and FAIL with 81 differences on 13 layers (90 s on one thread)
-   * - base-layer XOR
-     - GDS of the old base against the old base with the ECO, both without detailed routes
-     - PASS on 17 base layers
+
+Open items
+----------
+
+- Five corner spacing misses between new and held wires stand in the trial B1. The router
+  sees the rule only between nets that it may move, and routable neighbours were moved and
+  drew more misses, so the fix is still open.
+- A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
+  the trial B1.
+- The ECO is written for the A0 netlist of commit 6f64de8. A new A0 synthesis must be tried
+  again, since the script stops where the clear term or the read gate differ.

@@ -393,72 +393,69 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # HELD NETS
-# A plain detailed_route routes the whole block again, which took 45 GB and
-# an hour and a half for A0, and it moves wires of nets that the ECO never
-# touched. Every other net is held instead. It is made special and its wires
-# are detached, and where it lies near a touched net its shapes are copied
-# into special wires for the router to keep clear of. Its guides go, because
-# the router rejects guides of special nets.
-proc pin_box {net} {
-  set box {}
-  foreach iterm [$net getITerms] {
-    set rect [$iterm getBBox]
-    set next [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    set box [expr {[llength $box] ? [merge_boxes $box $next] : $next}]
-  }
-  return $box
-}
-
-proc merge_boxes {a b} {
-  return [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
-    [expr {max([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 3], [lindex $b 3])}]]
-}
-
-proc boxes_overlap {a b} {
-  return [expr {[lindex $a 0] <= [lindex $b 2] && [lindex $b 0] <= [lindex $a 2] &&
-                [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3]}]
-}
-
-set margin [ord::microns_to_dbu 2.0]
-set regions {}
+# A plain detailed_route works over the whole block: it took 45 GB and an
+# hour and a half for A0, and on the ECO database it held 29 GB a tenth of the
+# way into its first pass. Every net but the touched ones is held instead. It
+# is made special and its wires are detached, and where it lies within 5 um of
+# a touched net's guides its shapes are copied into special wires for the
+# router to keep clear of. Its guides go, because the router rejects guides of
+# special nets.
+set zone_step [ord::microns_to_dbu 1.0]
+set margin [ord::microns_to_dbu 5.0]
+array set zone {}
 foreach net $touched {
-  set box {}
   foreach guide [$net getGuides] {
     set rect [$guide getBox]
-    set next [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    set box [expr {[llength $box] ? [merge_boxes $box $next] : $next}]
-  }
-  if {[llength $box]} {
-    lassign $box x0 y0 x1 y1
-    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    for {set cx [expr {([$rect xMin] - $margin) / $zone_step}]} {$cx <= ([$rect xMax] + $margin) / $zone_step} {incr cx} {
+      for {set cy [expr {([$rect yMin] - $margin) / $zone_step}]} {$cy <= ([$rect yMax] + $margin) / $zone_step} {incr cy} {
+        set zone($cx,$cy) 1
+      }
+    }
   }
 }
 
-set held {}
-set detached {}
-set copied 0
+proc in_zone {x0 y0 x1 y1} {
+  global zone zone_step
+  for {set cx [expr {$x0 / $zone_step}]} {$cx <= $x1 / $zone_step} {incr cx} {
+    for {set cy [expr {$y0 / $zone_step}]} {$cy <= $y1 / $zone_step} {incr cy} {
+      if {[info exists zone($cx,$cy)]} { return 1 }
+    }
+  }
+  return 0
+}
+
+# The router's patches (RECT in DEF) sit at line ends, and dbWirePathItr
+# skips them, so copies without them would let new wires come too close to
+# the real metal. odb's Tcl interface has no other way to the patch
+# rectangles (dbWireDecoder::getRect is not wrapped), so they are read from a
+# DEF of the block.
+set def_file $::env(OBJECTS_DIR)/6_0_eco_a0.def
+write_def $def_file
+set patches {}
+set stream [open $def_file]
+set in_nets 0
+set name ""
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match {NETS *} $line]
+    continue
+  }
+  if {[string match {END NETS*} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} continue
+  if {[regexp {(\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
+    dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+  }
+}
+close $stream
+file delete $def_file
+
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || $net in $touched} continue
-  lappend held $net
-  $net setSpecial
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $wire detach
-  lappend detached $wire $net
 
-  set box [pin_box $net]
-  if {[llength [$net getBTerms]] || ![llength $box]} { set box [list 0 0 [expr {1 << 30}] [expr {1 << 30}]] }
-  set near 0
-  foreach region $regions {
-    if {[boxes_overlap $box $region]} { set near 1; break }
-  }
-  if {!$near} continue
-  incr copied
-  set copy [odb::dbSWire_create $net ROUTED]
+proc wire_shapes {wire} {
+  global paths path path_shape
+  set shapes {}
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
@@ -466,18 +463,62 @@ foreach net [$block getNets] {
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $copy $via {*}[$shape getViaXY] NONE
+        lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       } else {
-        odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
+  return $shapes
 }
-utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net."
+
+set tech [ord::get_db_tech]
+set held {}
+set detached {}
+set copied 0
+set patched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $touched} continue
+  lappend held $net
+  $net setSpecial
+  $net clearGuides
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [wire_shapes $wire]
+  foreach patch [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}] {
+    lappend shapes [list wire [$tech findLayer [lindex $patch 0]] {*}[lrange $patch 1 4]]
+    incr patched
+  }
+  $wire detach
+  lappend detached $wire $net
+
+  set near 0
+  foreach shape $shapes {
+    if {[in_zone {*}[lrange $shape end-3 end]]} { set near 1; break }
+  }
+  if {!$near} continue
+  incr copied
+  set copy [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      odb::dbSBox_create $copy {*}[lrange $shape 1 3] NONE
+    } else {
+      odb::dbSBox_create $copy {*}[lrange $shape 1 5] NONE
+    }
+  }
+}
+utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, with $patched patches."
 
 # The router's own pin access crashed while it wrote the access points of
 # held nets back (signal 11 in setAccessPoint), so the A0 access points are
 # used as they are.
+#
+# The router does not hold new wires to the corner spacing of special wires.
+# On base-4 five M2 and M3 corner spacing misses remain between new wires and
+# held copies, and only sign-off's routing check and DRC find them. Leaving
+# the nets within 5 um of the guides routable gave 60 such misses, since the
+# router moved them too, and a second detailed_route in the same session did
+# not read the wires of nets released after the first.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args

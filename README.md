@@ -35,7 +35,7 @@ uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flo
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
 | signal routing | M1 to M7 | M2 to M7 used, nothing above; 4 router violations left (M4 spacing at the SRAM stacks); no antenna violation; 630 slew misses | `base-4 final` |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 8 fail (grid, routing, ir, drc, lvs, slack, clocks, electrical); power 112.6 mW; IR drop not measured (stopped on the lead ties) | `runs/signoff_base4.rst` |
-| B1 base-layer XOR | zero differences | check written (`scripts/check_base_xor.py`); B1 not built on a routed A0 yet | |
+| B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4 (not the final A0) | `runs/b1_trial_base4.rst` |
 
 ## Status
 
@@ -54,9 +54,15 @@ The design is **not signed off**. What stands, from the commit that carries this
 - Sign-off: the first whole `signoff run` of A0 on that database ended SIGNOFF FAIL with
   20 checks passed and 8 failed: grid, routing, ir, drc, lvs, slack, clocks and electrical
   (`runs/signoff_base4.rst`). Every miss stands in `signoff/pending`.
-- Open: the post-route timing ECO (`flow/eco_timing.tcl`, written, not yet run); the power
-  grid above M6 (a VDD to VSS short on M8 and the V8 and M7 rule misses); the B1 ECO on a
-  routed A0 database; the hand-off views (`make views`, written, not yet run).
+- Open: runs `base-5` and `base-6` (commit 9a6b245: the grid joined M6 to M9 through M7
+  straps, ten M4 tracks between the stacked SRAMs, a wide rule on the clock trunks and the
+  post-route timing ECO) have not reached a routed database. Both gave 0 global-route overflow
+  with -67.5 ps of setup and -74.7 ps of hold at SS after the repair at global route; base-5's
+  detailed route ended when its machine stopped, and base-6 was in its detailed route when
+  this README was written (`runs/route_base5.rst`). The timing ECO and the new grid are
+  therefore not yet shown on a routed database. Also open: the B1 ECO on the new A0 (tried on
+  base-4 only, `doc/respin.rst`, five corner spacing misses against held wires) and the
+  hand-off views (`make views`, written, not yet run).
 - Known weak: Icarus does not compile the RTL (two non-constant indexes into packed
   two-dimensional arrays and two enum assignments from `?:`, in `ulva_deinterleave.sv`,
   `ulva_engine.sv` and `ulva_polar_walk.sv`), so the four-state reset check runs on the

@@ -171,3 +171,23 @@ committed state.
      - 4 (router)
      - 14,519
      - ``route_base4.rst``, ``signoff_base4.rst``
+   * - base-5 route
+     - 6f64de8, flow 9a6b245, 8 threads
+     - global route (detailed route cut off by a machine stop)
+     - -67.5
+     - --
+     - -74.7 (SS), -72.9 (FF)
+     - 0
+     - --
+     - --
+     - ``route_base5.rst``
+   * - base-6 route
+     - 6f64de8, flow 9a6b245 from a clean build, 12 threads
+     - global route (detailed route running at this commit)
+     - -67.5
+     - --
+     - -74.7 (SS), -72.9 (FF)
+     - 0
+     - --
+     - --
+     - ``route_base5.rst``

@@ -165,7 +165,8 @@ module ulva_deinterleave #(
     shifted[0] = {window_high, window_low};
     for (int level = 0; level < 5; level++) begin
       for (int value = 0; value < WINDOW; value++) begin
-        if (!cut_offset[value * 4 / WINDOW][level]) begin
+        // Shifted and cut, as Icarus 13 rejects a bit select after a variable packed index.
+        if (!1'(cut_offset[value * 4 / WINDOW] >> level)) begin
           shifted[level+1][value*6 +: 6] = shifted[level][value*6 +: 6];
         end else if (value + (1 << level) < WINDOW) begin
           shifted[level+1][value*6 +: 6] = shifted[level][(value + (1 << level))*6 +: 6];

@@ -229,7 +229,7 @@ module ulva_engine #(
           if (illegal || length_error) begin
             state <= STATUS;
           end else begin
-            state <= polar ? POLAR : INIT;
+            state <= block_state_t'(polar ? POLAR : INIT);
           end
         end
         INIT: begin
@@ -796,7 +796,8 @@ module ulva_engine #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < PORT_LANES; lane++) begin
-      old_decision[3][lane] <= st_capture[ctl_old_macro[2]][lane*8];
+      // Shifted and cut, as Icarus 13 rejects a bit select after a variable packed index.
+      old_decision[3][lane] <= 1'(st_capture[ctl_old_macro[2]] >> (lane*8));
     end
     old_decision[4] <= old_decision[3];
     old_decision[5] <= old_decision[4];
@@ -1039,7 +1040,8 @@ module ulva_engine #(
     unload_keep = '0;
     for (int lane = 0; lane < PORT_LANES; lane++) begin
       if (polar) begin
-        unload_bits[lane] = st_capture[decision_bank ? 2 : 0][lane*8];
+        // Shifted and cut, as Icarus 13 rejects a bit select after a variable packed index.
+        unload_bits[lane] = 1'(st_capture[decision_bank ? 2 : 0] >> (lane*8));
         unload_keep[lane] = !ch_capture[(ctl_mask_half[2] ? 32 : 0) + lane];
       end else begin
         unload_bits[lane] = tt_capture[lane*8 + 7];

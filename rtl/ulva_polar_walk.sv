@@ -263,7 +263,7 @@ module ulva_polar_walk #(
               pause <= 6'(DEPTH + 1);
             end else begin
               pause <= next_wait;
-              state <= (next_wait == 6'd0) ? READ : PAUSE;
+              state <= walk_state_t'((next_wait == 6'd0) ? READ : PAUSE);
               if (right && stage == top_stage - 4'd1) begin
                 right <= 1'b0;
                 stage <= top_stage;

@@ -4,7 +4,7 @@ CHECK_WORK ?= build/checks/$(FLOW_VARIANT)
 PYTHON ?= python3
 OPENROAD_PYTHON = openroad -python -exit
 
-.PHONY: check-floorplan-final check-vt check-spares check-scan-shift check-reset-x check-reset-x-rtl check-bad-inputs
+.PHONY: check-floorplan-final check-vt check-spares check-scan-shift check-reset-x check-reset-x-rtl check-equiv-rtl check-bad-inputs
 
 # OWN SIGN-OFF CHECKS
 # These read the results of a finished flow and build nothing. Keep-outs are
@@ -29,10 +29,16 @@ check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_RESULTS)/1_2_yosys.v --work $(CHECK_WORK)/reset_x_synth
 	$(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_RESULTS)/6_final.v --work $(CHECK_WORK)/reset_x_final
 
-# Icarus 13 stops on four constructs of the present RTL, so the netlists
-# above are the check until those are rewritten.
+# CHECKS ON THE RTL
+# These need no flow results. A module of design.json that differs from the
+# frozen RTL is proved equivalent to its frozen copy, in both directions.
+RTL_FREEZE ?= 6f64de8
+
 check-reset-x-rtl:
 	$(PYTHON) scripts/check_reset_x.py --rtl --work $(CHECK_WORK)/reset_x_rtl
+
+check-equiv-rtl:
+	scripts/equiv_rtl.sh $(RTL_FREEZE) $(CHECK_WORK)/equiv_rtl
 
 # CHECKS ON SPOILED INPUTS
 check-bad-inputs:

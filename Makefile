@@ -35,7 +35,7 @@ include eco/eco.mk
 
 # OWN CHECKS
 # Every check runs on the final results of FLOW_VARIANT, even after one fails.
-OWN_CHECKS = check-floorplan-final check-vt check-spares check-scan-shift check-reset-x
+OWN_CHECKS = check-floorplan-final check-vt check-spares check-scan-shift check-reset-x check-reset-x-rtl check-equiv-rtl
 
 own-checks:
 	@failed=""; \

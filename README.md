@@ -63,19 +63,16 @@ The design is **not signed off**. What stands, from the commit that carries this
   therefore not yet shown on a routed database. Also open: the B1 ECO on the new A0 (tried on
   base-4 only, `doc/respin.rst`, five corner spacing misses against held wires) and the
   hand-off views (`make views`, written, not yet run).
-- Known weak: Icarus does not compile the RTL (two non-constant indexes into packed
-  two-dimensional arrays and two enum assignments from `?:`, in `ulva_deinterleave.sv`,
-  `ulva_engine.sv` and `ulva_polar_walk.sv`), so the four-state reset check runs on the
-  synthesized and final netlists and `make check-reset-x-rtl` fails; the mutants check
-  passes at 27 of 30 against a bar of 26; the own checks have run on a stand-in for the
-  final database (an older RTL's global-route database), not on this RTL's.
+- Known weak: the mutants check passes at 27 of 30 against a bar of 26.
 
 ### RTL freeze
 
-The RTL is frozen at commit 6f64de8, the RTL of run `base-4`. A later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit. The first
-such change waiting is the four-line rewrite that lets Icarus compile the RTL for the
-reset check in RTL mode.
+The RTL is frozen at commit 6f64de8, the RTL of the routed runs. One change came after it,
+for a failing own check: Icarus 13 stopped on five lines of the frozen RTL, so the four-state
+reset check could not run on the RTL. Commit 0b79855 rewrites those lines, and
+`make check-equiv-rtl` proves each changed module equivalent to its frozen copy in both
+directions, with unknown values modelled. Later changes to `rtl/` need a reason from a
+report, a review or a failing test, named in the commit.
 
 ## Tools
 

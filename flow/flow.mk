@@ -27,7 +27,7 @@ ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -ex
 # clock tree on, where setup repair may use it.
 ORFS_EARLY = $(ORFS) ASAP7_USE_VT='LVT RVT'
 
-.PHONY: synth floorplan place grt cts route eco-timing final views early check-floorplan
+.PHONY: synth floorplan place grt cts route eco-timing final final-noeco finish-only views early check-floorplan
 
 synth:
 	$(ORFS_EARLY) synth
@@ -81,6 +81,25 @@ final: eco-timing
 	$(ORFS) finish
 	$(call clock_reports,6_final)
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=6_pictures
+
+# FINISH WITHOUT THE TIMING ECO
+# The routed database of FLOW_VARIANT is copied, as it was before the ECO, to
+# variant noeco and finished there. This gives a full database while the ECO
+# does not route.
+NOECO_VARIANT := noeco
+
+final-noeco: route
+	for kind in results logs reports objects; do \
+	  rm -rf $(FLOW_WORK)/$$kind/asap7/ulva_fec/$(NOECO_VARIANT); \
+	  mkdir -p $(FLOW_WORK)/$$kind/asap7/ulva_fec/$(NOECO_VARIANT); \
+	  cp -a $(FLOW_WORK)/$$kind/asap7/ulva_fec/$(FLOW_VARIANT)/. $(FLOW_WORK)/$$kind/asap7/ulva_fec/$(NOECO_VARIANT)/; \
+	done
+	cp -p $(FLOW_WORK)/results/asap7/ulva_fec/$(NOECO_VARIANT)/5_3_fillcell.odb $(FLOW_WORK)/results/asap7/ulva_fec/$(NOECO_VARIANT)/5_route.odb
+	$(MAKE) --no-print-directory finish-only FLOW_VARIANT=$(NOECO_VARIANT)
+
+finish-only:
+	$(ORFS) do-finish do-gds
+	$(call clock_reports,6_final)
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode.

@@ -183,7 +183,7 @@ committed state.
      - ``route_base5.rst``
    * - base-6 route
      - 6f64de8, flow 9a6b245 from a clean build, 12 threads
-     - global route (detailed route running at this commit)
+     - global route (detailed route cut off at the session's end)
      - -67.5
      - --
      - -74.7 (SS), -72.9 (FF)
@@ -191,3 +191,13 @@ committed state.
      - --
      - --
      - ``route_base5.rst``
+   * - base-7
+     - 0b79855 (equivalent to 6f64de8), flow 9a6b245 from a clean build, 8 threads
+     - detailed route and GDS without the timing ECO (variant ``noeco``); ECO stopped
+     - -87.2
+     - -1,309
+     - -88.5 (SS), -80.0 (FF)
+     - 0
+     - 0 (router)
+     - 14,466
+     - ``route_base7.rst``, ``signoff_base7.rst``

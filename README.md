@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-4, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-7, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -16,26 +16,28 @@ keeps the review findings and the tests that cover them.
 
 Figures come from the runs named; `runs/README.rst` lists every run. Timing is at SS for
 setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
-uncertainty. Run `base-4` is the present RTL (6f64de8) through the committed flow.
+uncertainty. Run `base-7` is the present RTL (0b79855, equivalent to the frozen 6f64de8)
+through the committed flow, finished without its post-route timing ECO (`runs/route_base7.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | routed WNS -74.8 ps, TNS -2,391 ps (flow's extraction); placed +13.6 ps, after the tree +3.0 ps, at global route -46.0 ps | `base-4` |
-| hold at SS and FF | no negative slack | routed -79.4 ps (SS), -91.2 ps (FF); after the tree +12.4 ps (SS), +6.5 ps (FF) | `base-4` |
-| clock tree | built from the plan | routed register skew 143.5 ps on `clk` and 166.2 ps on `pclk` at SS; 99.7 ps on `clk` with placement parasitics; SRAMs 40 to 55 ps ahead of the registers | `base-4`, `runs/clock_tree.rst`, `runs/route_base4.rst` |
+| core clock at SS | 909 ps | routed WNS -87.2 ps, TNS -1,309 ps, 79 endpoints (sign-off); placed -56.7 ps, at global route -67.5 ps after repair | `base-7` |
+| hold at SS and FF | no negative slack | routed -88.5 ps (SS), -80.0 ps (FF), on scan shift paths between lanes (sign-off) | `base-7` |
+| clock tree | built from the plan | routed register skew 132.7 ps on `clk` and 143.6 ps on `pclk` at SS, 123.4 and 107.7 ps at FF; insertion up to 481 ps on `clk` at SS; SRAMs 41 ps apart | `base-7`, `runs/clock_tree.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,827 cells after synthesis | CI trial 2 |
-| outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600); 48.4% at floorplan with scan flops, macros and taps | `check_floorplan` on `base-4` |
-| SLVT share | at most 28% of cells | 0% after the tree (LVT, six RVT cells) | `base-4` |
-| spare cells | about 2% of cell area, a group in every 25 um square | 1.99% in 68 groups at placement, every free 25 um square covered; 1.6% of the larger cell area after the tree and repair | `check_spares` on `timing-5`, stand-in run of the own checks |
-| global-route overflow | 0 | 0 | `base-4` |
+| outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600); 48.4% at floorplan with scan flops, macros and taps | `check_floorplan` on `base-7` |
+| SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-7` |
+| spare cells | about 2% of cell area, a group in every 25 um square | 1.82% of the other standard-cell area on the routed database, every free 25 um square covered, spare flops in the chains | `check_spares` on `base-7` |
+| global-route overflow | 0 | 0 | `base-7` |
 | testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` pass on the patched RTL | `signoff --only bench` |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
-| signal routing | M1 to M7 | M2 to M7 used, nothing above; 4 router violations left (M4 spacing at the SRAM stacks); no antenna violation; 630 slew misses | `base-4 final` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, 8 fail (grid, routing, ir, drc, lvs, slack, clocks, electrical); power 112.6 mW; IR drop not measured (stopped on the lead ties) | `runs/signoff_base4.rst` |
-| B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4 (not the final A0) | `runs/b1_trial_base4.rst` |
+| signal routing | M1 to M7 | M2 to M7 used, nothing above; 0 router violations after 7 iterations; no antenna violation; 845 slew misses at SS | `base-7` |
+| whole sign-off | SIGNOFF PASS | not passed: slack, clocks and electrical miss (open under `signoff/pending`); every item of grid, lvs, routing and ir met its limit; drc in `runs/signoff_base7.rst` | `runs/signoff_base7.rst` |
+| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-7` |
+| B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4; the B1 ECO stops on the A0 of base-7 | `runs/b1_trial_base4.rst`, `runs/route_base7.rst` |
 
 ## Status
 
@@ -47,22 +49,29 @@ The design is **not signed off**. What stands, from the commit that carries this
   tree and global route with scan flops, spare cells, the designed floorplan, power grid and
   clock trees; the project's own checks, each seen to fail on spoiled inputs
   (`make check-bad-inputs`); the B1 RTL patch, ECO script and sign-off configuration.
-- Routed: run `base-4` has a routed database and GDS (WNS -74.8 ps, hold -91.2 ps at FF,
-  4 router violations, 630 slew misses). `runs/route_base4.rst` gives the causes: clock
-  nets routed at single width below the M5 estimate that the trees were built against, and
-  abutting SRAMs in the stacks.
-- Sign-off: the first whole `signoff run` of A0 on that database ended SIGNOFF FAIL with
-  20 checks passed and 8 failed: grid, routing, ir, drc, lvs, slack, clocks and electrical
-  (`runs/signoff_base4.rst`). Every miss stands in `signoff/pending`.
-- Open: runs `base-5` and `base-6` (commit 9a6b245: the grid joined M6 to M9 through M7
-  straps, ten M4 tracks between the stacked SRAMs, a wide rule on the clock trunks and the
-  post-route timing ECO) have not reached a routed database. Both gave 0 global-route overflow
-  with -67.5 ps of setup and -74.7 ps of hold at SS after the repair at global route; base-5's
-  detailed route ended when its machine stopped, and base-6 was in its detailed route when
-  this README was written (`runs/route_base5.rst`). The timing ECO and the new grid are
-  therefore not yet shown on a routed database. Also open: the B1 ECO on the new A0 (tried on
-  base-4 only, `doc/respin.rst`, five corner spacing misses against held wires) and the
-  hand-off views (`make views`, written, not yet run).
+- Routed: run `base-7` (flow 9a6b245: the grid joined M6 to M9 through M7 straps, ten M4
+  tracks between the stacked SRAMs, a wide rule on the clock trunks) routed with 0 router
+  violations and no antenna violation, and was finished to GDS without its post-route
+  timing ECO. The ECO was stopped in its detailed route, which reported 1.56 million
+  markers around one spot at 30% of its first pass (`runs/route_base7.rst`). The hand-off
+  views of that database were written with `make views -o final FLOW_VARIANT=noeco` (one
+  session for each corner).
+- Sign-off: in the whole `signoff run` of A0 on base-7 (`runs/signoff_base7.rst`) every
+  measured item of grid, lvs, routing and ir passed (IR drop 1.70% on VDD and 1.79% on
+  VSS); those four failed only on their stale base-4 rows in `signoff/pending`, which are
+  now removed. It misses slack
+  (setup -87.2 ps at SS, hold -80.0 ps at FF), clocks (port-register skew and clock slew)
+  and electrical (845 slew misses at SS). Every miss stands in `signoff/pending` with its
+  figure. The cause of most of the timing misses is routed register skew of 133 ps on
+  `clk`. `runs/signoff.csv` still holds the figures of the recorded base-4 run.
+- Own checks: `make own-checks FLOW_VARIANT=noeco` on the base-7 database passed every
+  check (floorplan and scan, Vt share, spares, scan shift through all eight chains, the
+  four-state reset check on the synthesized netlist, the final netlist and the RTL, and
+  the equivalence of the rewritten RTL).
+- Open: the timing ECO on the routed database, the B1 ECO on the base-7 A0 (it stops with
+  signal 11 in the incremental global route there, and passed on base-4 with five corner
+  spacing misses against held wires, `doc/respin.rst`), and a recorded sign-off run of
+  base-7.
 - Known weak: the mutants check passes at 27 of 30 against a bar of 26.
 
 ### RTL freeze
@@ -92,6 +101,7 @@ ROM generator import it) and `pytest`.
 | `make grt` | global route of the placed design, with the congestion map |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
 | `make final` | clock tree, routing, the post-route timing ECO, fill and GDS |
+| `make final-noeco` | the routed database as it was before the timing ECO, finished to GDS as variant `noeco` |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on a variant's final results |
 | `make b1` | the B1 patch on a copy of the RTL, and the B1 ECO on the A0 routed database |

@@ -163,7 +163,7 @@ found.
 Trials
 ------
 
-We tried the script and the checks on three databases:
+We tried the script and the checks on three databases before run base-7:
 
 - ``routed A0``: ``6_final.odb`` and ``6_final.gds`` of run base-4 (RTL 6f64de8, the frozen
   RTL), routed without the flow's post-route timing ECO. B1 was built from it with
@@ -172,6 +172,12 @@ We tried the script and the checks on three databases:
   ``runs/`` gives its figures.
 - ``placed A0``: ``3_place.odb`` of the same RTL, with the routing steps left out.
 - ``old base``: an older spare-cell database routed to ``5_1_grt.odb``.
+
+On the routed A0 of run base-7 (flow 9a6b245, finished without the timing ECO), ``b1-eco``
+stops with signal 11 in ``global_route -end_incremental``, right after the spares are
+connected. It stops there also with the clock trunk rule lifted, with ``5_route.odb`` as the
+base and with the flow's routing layers set, so B1 has no build on that A0 yet. The record
+of run base-7 in ``runs/`` gives the trials.
 
 .. list-table::
    :header-rows: 1

@@ -91,8 +91,11 @@ B1 ECO on the new A0
 stopped there with the clock trunk rule lifted around the incremental route (as the flow's
 own incremental routes do), with the base taken from ``5_route.odb`` instead of
 ``6_final.odb``, with a step that removes fill (the database had none), and with the
-flow's routing layers set first (M2 to M7). The same script ran on base-4. The cause is not
-found, so B1 has no build on the base-7 A0.
+flow's routing layers set first (M2 to M7). The same script ran on base-4. An incremental
+global route with no edits between its start and end ended cleanly on the same database, and
+the crash stayed when the wires of the lead nets, or of the spare tie net, were left in place.
+So it needs the B1 edits, but not those nets. The cause is not found, and B1 has no build on
+the base-7 A0.
 
 Own checks and views
 --------------------

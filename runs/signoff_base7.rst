@@ -6,10 +6,11 @@ on the routed database and GDS of run ``base-7`` (``route_base7.rst``), finished
 the post-route timing ECO, with the RTL of 0b79855 and the ``signoff/pending`` of base-4.
 It was not recorded (no ``--record``).
 
-Grid, lvs, routing and ir fail in this run only because their base-4 rows in
+Grid, lvs, routing, ir and drc fail in this run only because their base-4 rows in
 ``signoff/pending`` no longer match a miss (``nothing fails under the pending row ...:
 remove the row``). Every item of those checks passed, so the rows were removed after it.
 The misses left are slack, clocks and electrical, now listed with the base-7 figures.
+The rest passed: rtl, mutants, goals and record too.
 
 ===========  ======  =============================================================
 check        result  figure or first failing item
@@ -35,6 +36,7 @@ lvs          fail    7 of 8; the eighth is the stale base-4 row (the short is go
 grid         fail    7 of 8; the eighth is the stale base-4 row (lead ties joined)
 ir           fail    2 of 3; the third is the stale base-4 row; drop 1.70% on VDD,
                      1.79% on VSS
+drc          fail    3 of 4; the fourth is the stale base-4 row (grid markers gone)
 routing      fail    5 of 6; the sixth is the stale base-4 row (no spacing miss,
                      no short)
 slack        open    setup -87.2 ps at SS (79 endpoints); hold -88.5 ps at SS,
@@ -69,5 +71,24 @@ buffers.
 
 DRC
 ---
-DRC was still running (77 of 128 windows done after an hour) when this record was first
-committed.
+DRC took 72 minutes, most of the run, on 128 of the die's 640 windows (the deck's sample).
+Its only failing item is the stale base-4 row: the 48,630 power-grid markers above M6 of
+base-4 (M7.W.2, V8.S.1-2, V8.W.1) are gone with the new grid::
+
+    FAIL  drc          3 of 4 items passed, 4344 s
+            fail pending/*: nothing fails under the pending row ulva_fec:drc: remove the row
+            note: the deck ran on 128 of the die's 640 windows; --seed draws others
+            note: 66476 markers lie in 19 rules that stock blocks break too, and are not judged
+
+Summary and figures
+-------------------
+::
+
+    SIGNOFF FAIL ulva_fec (not signed off): 21 passed; failed: grid, routing, ir, drc, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... synth_cells=98827 ... cell_area_um2=14282 wire_length_um=1.2014e+06 power_mw=112.26 period_ns=0.909 setup_slack_ns=-0.087178 hold_slack_ns=-0.088476 ...
+
+The five failed checks fail only on their stale rows, which are now removed from
+``signoff/pending``. With the present rows the same database would leave slack, clocks and
+electrical open. The mutants check passed with the survivors it lists (``chan_a_ce[1]``
+stuck at 1, a constant bit in ``u_engine.u_reverse.use_direct``, ``group_enable[3]`` stuck
+at 1 at a clock gate), which stay listed as weaknesses of the testbench.

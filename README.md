@@ -35,7 +35,7 @@ through the committed flow, finished without its post-route timing ECO (`runs/ro
 | coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
 | signal routing | M1 to M7 | M2 to M7 used, nothing above; 0 router violations after 7 iterations; no antenna violation; 845 slew misses at SS | `base-7` |
-| whole sign-off | SIGNOFF PASS | not passed: slack, clocks and electrical miss (open under `signoff/pending`); every item of grid, lvs, routing and ir met its limit; drc in `runs/signoff_base7.rst` | `runs/signoff_base7.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical miss (open under `signoff/pending`); every measured item of grid, lvs, routing, ir and drc passed, and those failed only on stale base-4 rows, since removed; 21 checks passed; power 112.3 mW | `runs/signoff_base7.rst` | `runs/signoff_base7.rst` |
 | IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-7` |
 | B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4; the B1 ECO stops on the A0 of base-7 | `runs/b1_trial_base4.rst`, `runs/route_base7.rst` |
 
@@ -57,9 +57,9 @@ The design is **not signed off**. What stands, from the commit that carries this
   views of that database were written with `make views -o final FLOW_VARIANT=noeco` (one
   session for each corner).
 - Sign-off: in the whole `signoff run` of A0 on base-7 (`runs/signoff_base7.rst`) every
-  measured item of grid, lvs, routing and ir passed (IR drop 1.70% on VDD and 1.79% on
-  VSS); those four failed only on their stale base-4 rows in `signoff/pending`, which are
-  now removed. It misses slack
+  measured item of grid, lvs, routing, ir and drc passed (IR drop 1.70% on VDD and 1.79% on
+  VSS, no power-grid DRC marker left); those five failed only on their stale base-4 rows in
+  `signoff/pending`, which are now removed. Power was 112.3 mW. It misses slack
   (setup -87.2 ps at SS, hold -80.0 ps at FF), clocks (port-register skew and clock slew)
   and electrical (845 slew misses at SS). Every miss stands in `signoff/pending` with its
   figure. The cause of most of the timing misses is routed register skew of 133 ps on

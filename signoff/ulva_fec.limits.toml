@@ -61,3 +61,15 @@ max = 1650
 [[goal]]
 figure = "bench_polar_iteration_cycles"
 max = 704
+
+# OUTLINE
+# 311.04 x 194.40 um: 47% starting utilization of the frozen RTL, 1.6:1 with the interface on the long south edge.
+[[goal]]
+figure = "die_area_um2"
+max = 60500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

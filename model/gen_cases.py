@@ -145,6 +145,66 @@ class SaturatingAccumulator(model.LdpcDecoder):
         self.totals = sums
 
 
+class IdleLaneCopy(model.LdpcDecoder):
+    """Lane 26 of a variable word takes its c2v at a reverse rotation of 25 lanes from idle
+    lane L + 1 instead of lane 1, a fault that rotation_z60 must expose. The idle lane
+    repeats check lane 1, except that a forward rotation of L - 1 lanes brings it the same
+    place of the next column. Exact up to the first phase 2, so for cap 1 only."""
+
+    def __init__(self, code, channel):
+        super().__init__(code, channel)
+        self.hits = idle_lane_hits(code)
+
+    def phase1(self, first):
+        self.seen = self.totals.copy()
+        return super().phase1(first)
+
+    def phase2(self):
+        code = self.code
+        c2v = self.c2v()
+        for edge, check, wrapped in self.hits:
+            row = code.edge_row[edge]
+            members = code.row_edges[row][code.row_edges[row] >= 0]
+            inputs = self.seen[code.variable[members, check]]
+            for place, member in enumerate(members):
+                if member in wrapped:
+                    inputs[place] = self.seen[code.variable[member, check] + code.zc]
+            magnitude = np.abs(model.clamp(inputs))
+            position = int(code.edge_position[edge])
+            others = np.delete(np.arange(len(members)), position)
+            sign = int((inputs[others] < 0).sum()) & 1
+            size = (3 * int(magnitude[others].min())) >> 2
+            c2v[edge, check] = -size if sign else size
+        sums = self.channel + np.bincount(code.variable.ravel(), weights=c2v.ravel(),
+                                          minlength=code.length).astype(np.int64)
+        self.sums = sums
+        self.totals = model.clamp(sums, model.TOTAL_MAX)
+
+
+def idle_lane_hits(code, lane=26):
+    # (edge, check, wrapping edges of its row) for every lane 26 that the edge reaches by a
+    # reverse rotation of 25 lanes from a check word that some forward rotation of L - 1 feeds.
+    words, lanes = model.interleave(code.zc)
+    hits = []
+    for edge in range(len(code.edge_row)):
+        row = code.edge_row[edge]
+        members = code.row_edges[row][code.row_edges[row] >= 0]
+        quotient, rest = divmod(int(code.edge_shift[edge]), words)
+        for word in range(words):
+            if quotient + int(word < rest) != lane - 1:
+                continue
+            check_word = (word - rest) % words
+            wrapped = []
+            for member in members:
+                q, r = divmod(int(code.edge_shift[member]), words)
+                if q + int(check_word + r >= words) == lanes - 1:
+                    wrapped.append(member)
+            if wrapped and lane < lanes < model.LANES:
+                value = lane * words + word
+                hits.append((edge, (value - int(code.edge_shift[edge])) % code.zc, wrapped))
+    return hits
+
+
 def column_peak(code, llr, cap, column):
     decoder = model.LdpcDecoder(code, llr)
     peak = 0
@@ -311,6 +371,29 @@ def degree23():
     return case
 
 
+def rotation():
+    # At Zc 60 a column is two words of 30 lanes. Row 3's check 2 (word 0, lane 1) reads
+    # punctured column 1 through a forward rotation of 29 lanes, and sends to column 2 value
+    # 53 and column 5 value 52 (lane 26 of words 1 and 0) through a reverse rotation of 25.
+    # Each block is clean but for one weak wrong bit at one of them, whose checks all have a
+    # punctured input and send it 0, so the bit leaves wrong at cap 1.
+    case = Case("rotation_z60")
+    zc, rows = 60, 4
+    code = model.ldpc_code(zc, rows)
+    for column, value in ((2, 53), (5, 52)):
+        word = model.ldpc_encode(zc, rows, case.rng.integers(0, 2, model.INFO_COLUMNS * zc))
+        llr = np.where(word == 0, SCALE, -SCALE)
+        llr[:2 * zc] = 0
+        target = column * zc + value
+        llr[target] = 1 if word[target] else -1
+        case.ldpc(zc, rows, cap=1, llr=llr)
+        good = model.decode_ldpc(code, llr, 1)
+        bad = model.run_iterations(IdleLaneCopy(code, llr), 1, True)
+        expect(good.bits[target] != word[target], f"bit {target} of rotation_z60 decodes right")
+        expect(not np.array_equal(good.bits, bad.bits), "idle lane copy not caught")
+    return [case]
+
+
 def illegal():
     case = Case("illegal")
     case.ldpc(8, 4, EBN0_HIGH_RATE)
@@ -384,8 +467,8 @@ def config():
     return [early, limit]
 
 
-GROUPS = (workload, figures, lifting, polar_sizes, polar_odd_words, r1, saturation, illegal, length,
-          config)
+GROUPS = (workload, figures, lifting, rotation, polar_sizes, polar_odd_words, r1, saturation, illegal,
+          length, config)
 
 
 def all_cases():

@@ -121,6 +121,23 @@ def test_degree23_column_saturates_on_write():
     assert decoder.totals[column].max() == model.TOTAL_MAX
 
 
+def test_idle_lane_copy_hits():
+    code = model.ldpc_code(60, 4)
+    hits = [(int(code.edge_row[e]), int(code.edge_column[e]), check)
+            for e, check, _ in gen_cases.idle_lane_hits(code)]
+    assert hits == [(3, 2, 2), (3, 5, 2)]
+    assert gen_cases.idle_lane_hits(model.ldpc_code(128, 42)) == []
+
+
+def test_idle_lane_copy_without_hits_is_the_decoder():
+    rng = np.random.default_rng(11)
+    code = model.ldpc_code(120, 4)
+    llr = model.bpsk_llrs(codeword(120, 4, rng), 2.0, gen_cases.ldpc_rate(4), rng)
+    good = model.decode_ldpc(code, llr, 1)
+    probe = model.run_iterations(gen_cases.IdleLaneCopy(code, llr), 1, True)
+    assert np.array_equal(good.bits, probe.bits)
+
+
 def test_minus32_decodes_as_minus31():
     case = gen_cases.Case("minus32")
     llr = case.ldpc_block(36, 42, 5.0, scale=16)

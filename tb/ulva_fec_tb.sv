@@ -981,7 +981,8 @@ module ulva_fec_tb;
 
   // RUNS
   task automatic run_cases(input string first, input string second = "", input string third = "",
-                           input string fourth = "", input string fifth = "", input string sixth = "");
+                           input string fourth = "", input string fifth = "", input string sixth = "",
+                           input string seventh = "");
     queue_case(first);
     if (second != "")
       queue_case(second);
@@ -993,6 +994,8 @@ module ulva_fec_tb;
       queue_case(fifth);
     if (sixth != "")
       queue_case(sixth);
+    if (seventh != "")
+      queue_case(seventh);
     wait_idle(400000);
     check_counters("after the stream");
   endtask
@@ -1755,7 +1758,7 @@ module ulva_fec_tb;
     case (test_name)
       "workload":     test_workload();
       "lifting":      run_cases("lifting_z120", "lifting_z96", "lifting_z80", "lifting_z36", "lifting_z8",
-                                "lifting_z2");
+                                "lifting_z2", "rotation_z60");
       "polar":        test_polar();
       "backpressure": test_backpressure();
       "reset_core":   test_reset_core();

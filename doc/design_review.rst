@@ -166,3 +166,38 @@ Second review
        the copy reloads; the pclk toggle flips once when an APB reset ends; ``job_ready`` waits
        for the reload.
      - Bench run ``reset_apb`` (odd and even write counts before each reset).
+
+After RTL freeze
+----------------
+
+This row came from the sign-off of a routed run, not from a review of the plan. The change was
+checked against the specification's Pipeline section and the SRAM input rule under Clock trees
+in its Floorplan section, and the plan itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Run base-7 (routed, without the timing ECO) missed setup at SS by 87.2 ps into
+       ``wd_in[17]`` of ``u_chan_a1``, and ``u_chan_b0`` missed too. The path ran from the
+       engine's half register through the ownership select, which fanned out to every ce, we,
+       address and data mux input of both channel stacks, then through 0.35 ns of wire at
+       0.78 ns slew into the macro. The channel macros were driven through a mux behind the
+       registers, while the specification has every SRAM input driven from a register.
+     - serious
+     - Each stack has an owner flag and its own port registers (ce, we, address, write data)
+       beside the macros, loaded with the multiplexed next values of the engine and the LLR
+       writer, whose own copies are gone. Every channel macro sees the frozen RTL's ce and we
+       in every cycle, its address in every enabled cycle and its data in every written cycle.
+       The address register stays at the macro, the ten-cycle phase pipeline and the memory
+       access order are unchanged, and so are the bench figures.
+     - RTL assertions on the rebuilt frozen channel mux in the top level, in every bench run;
+       the retiming proof of ``make check-equiv-rtl`` against the frozen RTL; bench figures
+       ``cycles``, ``ldpc_iteration_cycles`` and ``polar_iteration_cycles`` unchanged. Timing
+       is judged by the next routed run, which has not been made yet.

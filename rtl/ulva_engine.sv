@@ -21,15 +21,16 @@ module ulva_engine #(
   input  logic                 blk_illegal,
   input  logic                 blk_length_error,
   output logic                 eng_half,
-  output logic                 eng_busy,
+  output logic                 eng_release,    // the engine gives up its half at this edge
   output logic                 rel_valid,
   output logic                 rel_half,
 
   // CHANNEL HALF
-  output logic [7:0]           ch_addr,
-  output logic                 ch_ce,
-  output logic                 ch_we,
-  output logic [191:0]         ch_wdata,
+  // Next values of the macro port registers, which sit beside each stack.
+  output logic [7:0]           ch_addr_next,
+  output logic                 ch_ce_next,
+  output logic                 ch_we_next,
+  output logic [191:0]         ch_wdata_next,
   input  logic [191:0]         ch_rdata,
 
   // STATE AND TOTALS MACROS
@@ -126,7 +127,6 @@ module ulva_engine #(
   } block_state_t;
 
   block_state_t state;
-  logic         busy;           // state is not IDLE, for the channel macro muxes
   logic [5:0]   iteration;
   logic         converged;
   logic         at_cap;
@@ -206,7 +206,6 @@ module ulva_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      busy <= 1'b0;
       half <= 1'b0;
       iteration <= 6'd0;
       converged <= 1'b0;
@@ -218,7 +217,6 @@ module ulva_engine #(
         IDLE: begin
           if (blk_valid) begin
             state <= HEADER;
-            busy <= 1'b1;
             half <= blk_half;
             iteration <= 6'd0;
             converged <= 1'b0;
@@ -281,13 +279,11 @@ module ulva_engine #(
         RELEASE: begin
           if (fifo_empty) begin
             state <= IDLE;
-            busy <= 1'b0;
             rel_valid <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
-          busy <= 1'b0;
         end
       endcase
     end
@@ -313,8 +309,10 @@ module ulva_engine #(
 
   assign blk_ready = state == IDLE;
   assign eng_half = half;
-  assign eng_busy = busy;
   assign rel_half = half;
+
+  // An unused state code also returns to IDLE.
+  assign eng_release = (state == RELEASE) ? fifo_empty : (state > RELEASE);
 
   // LDPC WALK AND DE-INTERLEAVE BUFFER
   logic       cmd_valid;
@@ -621,6 +619,7 @@ module ulva_engine #(
   // all of its phase 1 edges.
   logic [2:0]          state_read_1;
   logic                total_read_1;
+  logic                channel_read_0;   // channel read at the macro in this cycle
   logic                channel_read_1;
   logic [2:0][255:0]   st_capture;
   logic [255:0]        tt_capture;
@@ -629,11 +628,13 @@ module ulva_engine #(
     if (rst) begin
       state_read_1 <= 3'b000;
       total_read_1 <= 1'b0;
+      channel_read_0 <= 1'b0;
       channel_read_1 <= 1'b0;
     end else begin
       state_read_1 <= st_ce & ~st_we;
       total_read_1 <= tt_ce && !tt_we;
-      channel_read_1 <= ch_ce && !ch_we;
+      channel_read_0 <= ch_ce_next && !ch_we_next;
+      channel_read_1 <= channel_read_0;
     end
   end
 
@@ -941,8 +942,6 @@ module ulva_engine #(
       st_we <= 3'b000;
       tt_ce <= 1'b0;
       tt_we <= 1'b0;
-      ch_ce <= 1'b0;
-      ch_we <= 1'b0;
     end else begin
       for (int macro = 0; macro < 3; macro++) begin
         st_ce[macro] <= state_read_request[macro] || queue_write || state_write_now[macro];
@@ -951,9 +950,6 @@ module ulva_engine #(
       tt_ce <= (issue_ldpc_read && cmd_kind == KIND_CHECK) || (polar_valid && polar_total_read)
                || (unload_issue && !polar) || total_write_now;
       tt_we <= total_write_now;
-      ch_ce <= fill_read || (polar_valid && polar_channel_read) || (unload_issue && polar)
-               || channel_write_now;
-      ch_we <= channel_write_now;
     end
   end
 
@@ -989,19 +985,25 @@ module ulva_engine #(
     end else if (total_write_now) begin
       tt_wdata <= polar_word;
     end
+  end
 
+  // CHANNEL HALF ACCESS
+  // The port registers are in the top level beside the stacks. The address
+  // and data matter only in a cycle that enables or writes the half.
+  always_comb begin
+    ch_ce_next = fill_read || (polar_valid && polar_channel_read) || (unload_issue && polar)
+                 || channel_write_now;
+    ch_we_next = channel_write_now;
     if (fill_read) begin
-      ch_addr <= fill_address;
+      ch_addr_next = fill_address;
     end else if (polar_valid && polar_channel_read) begin
-      ch_addr <= polar_channel_address;
+      ch_addr_next = polar_channel_address;
     end else if (unload_issue && polar) begin
-      ch_addr <= 8'd224 + 8'(unload_place[4:1]);
-    end else if (channel_write_now) begin
-      ch_addr <= ctl_write_address[5];
+      ch_addr_next = 8'd224 + 8'(unload_place[4:1]);
+    end else begin
+      ch_addr_next = ctl_write_address[5];
     end
-    if (channel_write_now) begin
-      ch_wdata <= polar_channel_word;
-    end
+    ch_wdata_next = polar_channel_word;
   end
 
   // OUTPUT STREAM
@@ -1103,8 +1105,6 @@ module ulva_engine #(
         else $error("two accesses to the channel half in one cycle");
       a_fifo_no_overflow: assert (!(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH)))
         else $error("output stream overflow");
-      a_busy_follows_state: assert (busy == (state != IDLE))
-        else $error("busy register differs from the block state");
       a_walk_behind_fill: assert (!(cmd_valid && cmd_kind != KIND_CHECK) || cmd_column <= filled)
         else $error("walk column %0d ahead of the filled columns %0d", cmd_column, filled);
     end

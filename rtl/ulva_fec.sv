@@ -119,10 +119,10 @@ module ulva_fec #(
 
   // LLR WRITER
   logic [1:0]   lead;
-  logic         wr_half;
-  logic [2:0]   wr_ce;
-  logic [7:0]   wr_addr;
-  logic [191:0] wr_data;
+  logic         wr_half_next;
+  logic [2:0]   wr_ce_next;
+  logic [7:0]   wr_addr_next;
+  logic [191:0] wr_data_next;
   logic         blk_valid;
   logic         blk_ready;
   logic         blk_half;
@@ -155,10 +155,10 @@ module ulva_fec #(
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_data        (job_data),
-    .wr_half         (wr_half),
-    .wr_ce           (wr_ce),
-    .wr_addr         (wr_addr),
-    .wr_data         (wr_data),
+    .wr_half_next    (wr_half_next),
+    .wr_ce_next      (wr_ce_next),
+    .wr_addr_next    (wr_addr_next),
+    .wr_data_next    (wr_data_next),
     .blk_valid       (blk_valid),
     .blk_ready       (blk_ready),
     .blk_half        (blk_half),
@@ -177,11 +177,11 @@ module ulva_fec #(
 
   // ENGINE
   logic                  eng_half;
-  logic                  eng_busy;
-  logic [7:0]            ch_addr;
-  logic                  ch_ce;
-  logic                  ch_we;
-  logic [191:0]          ch_wdata;
+  logic                  eng_release;
+  logic [7:0]            ch_addr_next;
+  logic                  ch_ce_next;
+  logic                  ch_we_next;
+  logic [191:0]          ch_wdata_next;
   logic [191:0]          ch_rdata;
   logic [2:0][7:0]       st_addr;
   logic [2:0]            st_ce;
@@ -218,13 +218,13 @@ module ulva_fec #(
     .blk_illegal     (blk_illegal),
     .blk_length_error(blk_length_error),
     .eng_half        (eng_half),
-    .eng_busy        (eng_busy),
+    .eng_release     (eng_release),
     .rel_valid       (rel_valid),
     .rel_half        (rel_half),
-    .ch_addr         (ch_addr),
-    .ch_ce           (ch_ce),
-    .ch_we           (ch_we),
-    .ch_wdata        (ch_wdata),
+    .ch_addr_next    (ch_addr_next),
+    .ch_ce_next      (ch_ce_next),
+    .ch_we_next      (ch_we_next),
+    .ch_wdata_next   (ch_wdata_next),
     .ch_rdata        (ch_rdata),
     .st_addr         (st_addr),
     .st_ce           (st_ce),
@@ -265,9 +265,25 @@ module ulva_fec #(
 
   // CHANNEL BUFFERS
   // Each half is three 64-bit macros side by side. The engine drives the half
-  // it owns, the writer the other one.
-  logic         engine_owns_a;
+  // it owns, the writer the other one. Every macro input comes from a port
+  // register beside its stack, loaded with the next access of whichever side
+  // owns the stack in the coming cycle. Address and data load only for an
+  // access, since the macros ignore them in any other cycle.
+  logic         block_take;
+  logic         engine_owns_a;        // owner flags, one per stack
   logic         engine_owns_b;
+  logic         engine_owns_a_next;
+  logic         engine_owns_b_next;
+  logic [2:0]   writer_ce_a_next;
+  logic [2:0]   writer_ce_b_next;
+  logic [2:0]   chan_a_ce_next;
+  logic [2:0]   chan_a_we_next;
+  logic [7:0]   chan_a_addr_next;
+  logic [191:0] chan_a_wdata_next;
+  logic [2:0]   chan_b_ce_next;
+  logic [2:0]   chan_b_we_next;
+  logic [7:0]   chan_b_addr_next;
+  logic [191:0] chan_b_wdata_next;
   logic [2:0]   chan_a_ce;
   logic [2:0]   chan_a_we;
   logic [7:0]   chan_a_addr;
@@ -278,23 +294,68 @@ module ulva_fec #(
   logic [7:0]   chan_b_addr;
   logic [191:0] chan_b_wdata;
   logic [191:0] chan_b_rdata;
-  logic [2:0]   writer_ce_a;
-  logic [2:0]   writer_ce_b;
 
-  assign engine_owns_a = eng_busy & ~eng_half;
-  assign engine_owns_b = eng_busy & eng_half;
-  assign writer_ce_a = wr_half ? 3'b000 : wr_ce;
-  assign writer_ce_b = wr_half ? wr_ce : 3'b000;
+  assign block_take = blk_valid & blk_ready;
+  assign engine_owns_a_next = block_take ? ~blk_half : engine_owns_a & ~eng_release;
+  assign engine_owns_b_next = block_take ? blk_half : engine_owns_b & ~eng_release;
+  assign writer_ce_a_next = wr_half_next ? 3'b000 : wr_ce_next;
+  assign writer_ce_b_next = wr_half_next ? wr_ce_next : 3'b000;
 
-  assign chan_a_ce = engine_owns_a ? {3{ch_ce}} : writer_ce_a;
-  assign chan_a_we = engine_owns_a ? {3{ch_we}} : writer_ce_a;
-  assign chan_a_addr = engine_owns_a ? ch_addr : wr_addr;
-  assign chan_a_wdata = engine_owns_a ? ch_wdata : wr_data;
+  assign chan_a_ce_next = engine_owns_a_next ? {3{ch_ce_next}} : writer_ce_a_next;
+  assign chan_a_we_next = engine_owns_a_next ? {3{ch_we_next}} : writer_ce_a_next;
+  assign chan_a_addr_next = engine_owns_a_next ? ch_addr_next : wr_addr_next;
+  assign chan_a_wdata_next = engine_owns_a_next ? ch_wdata_next : wr_data_next;
 
-  assign chan_b_ce = engine_owns_b ? {3{ch_ce}} : writer_ce_b;
-  assign chan_b_we = engine_owns_b ? {3{ch_we}} : writer_ce_b;
-  assign chan_b_addr = engine_owns_b ? ch_addr : wr_addr;
-  assign chan_b_wdata = engine_owns_b ? ch_wdata : wr_data;
+  assign chan_b_ce_next = engine_owns_b_next ? {3{ch_ce_next}} : writer_ce_b_next;
+  assign chan_b_we_next = engine_owns_b_next ? {3{ch_we_next}} : writer_ce_b_next;
+  assign chan_b_addr_next = engine_owns_b_next ? ch_addr_next : wr_addr_next;
+  assign chan_b_wdata_next = engine_owns_b_next ? ch_wdata_next : wr_data_next;
+
+  // Stack A port registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_owns_a <= 1'b0;
+      chan_a_ce <= 3'b000;
+      chan_a_we <= 3'b000;
+      chan_a_addr <= '0;
+      chan_a_wdata <= '0;
+    end else begin
+      engine_owns_a <= engine_owns_a_next;
+      chan_a_ce <= chan_a_ce_next;
+      chan_a_we <= chan_a_we_next;
+      if (chan_a_ce_next != 3'b000) begin
+        chan_a_addr <= chan_a_addr_next;
+      end
+      for (int macro = 0; macro < 3; macro++) begin
+        if (chan_a_we_next[macro]) begin
+          chan_a_wdata[macro*64 +: 64] <= chan_a_wdata_next[macro*64 +: 64];
+        end
+      end
+    end
+  end
+
+  // Stack B port registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_owns_b <= 1'b0;
+      chan_b_ce <= 3'b000;
+      chan_b_we <= 3'b000;
+      chan_b_addr <= '0;
+      chan_b_wdata <= '0;
+    end else begin
+      engine_owns_b <= engine_owns_b_next;
+      chan_b_ce <= chan_b_ce_next;
+      chan_b_we <= chan_b_we_next;
+      if (chan_b_ce_next != 3'b000) begin
+        chan_b_addr <= chan_b_addr_next;
+      end
+      for (int macro = 0; macro < 3; macro++) begin
+        if (chan_b_we_next[macro]) begin
+          chan_b_wdata[macro*64 +: 64] <= chan_b_wdata_next[macro*64 +: 64];
+        end
+      end
+    end
+  end
 
   assign ch_rdata = eng_half ? chan_b_rdata : chan_a_rdata;
 
@@ -392,9 +453,103 @@ module ulva_fec #(
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(eng_busy && (wr_ce != 3'b000) && (wr_half == eng_half)))
+      assert (!(engine_owns_a_next && writer_ce_a_next != 3'b000)
+              && !(engine_owns_b_next && writer_ce_b_next != 3'b000))
         else $error("the writer wrote the buffer that the engine owns");
     end
   end
+
+`ifndef SYNTHESIS
+  // FROZEN CHANNEL MUX
+  // The channel ports as the frozen RTL drove them: engine and writer
+  // registers rebuilt from the same next values with their frozen loads, and
+  // the frozen mux behind them. The engine is busy exactly when its state is
+  // not IDLE. Every cycle out of reset compares each macro's ce and we, its
+  // address when enabled and its data when written.
+  logic         frozen_ch_ce;
+  logic         frozen_ch_we;
+  logic [7:0]   frozen_ch_addr;
+  logic [191:0] frozen_ch_wdata;
+  logic [2:0]   frozen_wr_ce;
+  logic         frozen_wr_half;
+  logic [7:0]   frozen_wr_addr;
+  logic [191:0] frozen_wr_data;
+  logic         frozen_owns_a;
+  logic         frozen_owns_b;
+  logic [2:0]   frozen_writer_ce_a;
+  logic [2:0]   frozen_writer_ce_b;
+  logic [2:0]   frozen_a_ce;
+  logic [2:0]   frozen_a_we;
+  logic [7:0]   frozen_a_addr;
+  logic [191:0] frozen_a_wdata;
+  logic [2:0]   frozen_b_ce;
+  logic [2:0]   frozen_b_we;
+  logic [7:0]   frozen_b_addr;
+  logic [191:0] frozen_b_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frozen_ch_ce <= 1'b0;
+      frozen_ch_we <= 1'b0;
+      frozen_wr_ce <= '0;
+      frozen_wr_half <= 1'b0;
+      frozen_wr_addr <= '0;
+      frozen_wr_data <= '0;
+    end else begin
+      frozen_ch_ce <= ch_ce_next;
+      frozen_ch_we <= ch_we_next;
+      frozen_wr_ce <= wr_ce_next;
+      if (wr_ce_next != 3'b000) begin
+        frozen_wr_half <= wr_half_next;
+        frozen_wr_addr <= wr_addr_next;
+        frozen_wr_data <= wr_data_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ch_ce_next) begin
+      frozen_ch_addr <= ch_addr_next;
+    end
+    if (ch_we_next) begin
+      frozen_ch_wdata <= ch_wdata_next;
+    end
+  end
+
+  assign frozen_owns_a = !blk_ready && !eng_half;
+  assign frozen_owns_b = !blk_ready && eng_half;
+  assign frozen_writer_ce_a = frozen_wr_half ? 3'b000 : frozen_wr_ce;
+  assign frozen_writer_ce_b = frozen_wr_half ? frozen_wr_ce : 3'b000;
+
+  assign frozen_a_ce = frozen_owns_a ? {3{frozen_ch_ce}} : frozen_writer_ce_a;
+  assign frozen_a_we = frozen_owns_a ? {3{frozen_ch_we}} : frozen_writer_ce_a;
+  assign frozen_a_addr = frozen_owns_a ? frozen_ch_addr : frozen_wr_addr;
+  assign frozen_a_wdata = frozen_owns_a ? frozen_ch_wdata : frozen_wr_data;
+
+  assign frozen_b_ce = frozen_owns_b ? {3{frozen_ch_ce}} : frozen_writer_ce_b;
+  assign frozen_b_we = frozen_owns_b ? {3{frozen_ch_we}} : frozen_writer_ce_b;
+  assign frozen_b_addr = frozen_owns_b ? frozen_ch_addr : frozen_wr_addr;
+  assign frozen_b_wdata = frozen_owns_b ? frozen_ch_wdata : frozen_wr_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (engine_owns_a == frozen_owns_a && engine_owns_b == frozen_owns_b)
+        else $error("channel owner flags differ from the engine state");
+      assert (chan_a_ce == frozen_a_ce && chan_a_we == frozen_a_we
+              && chan_b_ce == frozen_b_ce && chan_b_we == frozen_b_we)
+        else $error("channel macro enables differ from the frozen mux");
+      for (int macro = 0; macro < 3; macro++) begin
+        assert (!chan_a_ce[macro] || chan_a_addr == frozen_a_addr)
+          else $error("address of macro a%0d differs from the frozen mux", macro);
+        assert (!chan_b_ce[macro] || chan_b_addr == frozen_b_addr)
+          else $error("address of macro b%0d differs from the frozen mux", macro);
+        assert (!chan_a_we[macro] || chan_a_wdata[macro*64 +: 64] == frozen_a_wdata[macro*64 +: 64])
+          else $error("write data of macro a%0d differs from the frozen mux", macro);
+        assert (!chan_b_we[macro] || chan_b_wdata[macro*64 +: 64] == frozen_b_wdata[macro*64 +: 64])
+          else $error("write data of macro b%0d differs from the frozen mux", macro);
+      end
+    end
+  end
+`endif
 
 endmodule

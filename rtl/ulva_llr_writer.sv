@@ -19,10 +19,11 @@ module ulva_llr_writer (
   input  logic [63:0]  job_data,
 
   // CHANNEL BUFFER WRITES
-  output logic         wr_half,
-  output logic [2:0]   wr_ce,
-  output logic [7:0]   wr_addr,
-  output logic [191:0] wr_data,
+  // Next values of the macro port registers, which sit beside each stack.
+  output logic         wr_half_next,
+  output logic [2:0]   wr_ce_next,
+  output logic [7:0]   wr_addr_next,
+  output logic [191:0] wr_data_next,
 
   // HAND-OFF
   output logic         blk_valid,
@@ -527,23 +528,16 @@ module ulva_llr_writer (
   end
 
   // The frozen mask sits at word 224+i of the buffer, in the first macro only.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_ce <= '0;
-      wr_half <= 1'b0;
-      wr_addr <= '0;
-      wr_data <= '0;
+  // Half, address and data matter only in a cycle that writes.
+  always_comb begin
+    wr_ce_next = llr_write ? 3'b111 : (mask_write ? 3'b001 : 3'b000);
+    wr_half_next = head.half;
+    if (llr_write) begin
+      wr_addr_next = head_address;
+      wr_data_next = clamped;
     end else begin
-      wr_ce <= llr_write ? 3'b111 : (mask_write ? 3'b001 : 3'b000);
-      if (llr_write) begin
-        wr_half <= head.half;
-        wr_addr <= head_address;
-        wr_data <= clamped;
-      end else if (mask_write) begin
-        wr_half <= head.half;
-        wr_addr <= {4'hE, mask_index};
-        wr_data <= {128'd0, job_data_q};
-      end
+      wr_addr_next = {4'hE, mask_index};
+      wr_data_next = {128'd0, job_data_q};
     end
   end
 

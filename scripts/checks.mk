@@ -9,11 +9,12 @@ OPENROAD_PYTHON = openroad -python -exit
 # OWN SIGN-OFF CHECKS
 # These read the results of a finished flow and build nothing. Keep-outs are
 # judged on the placed database, because the hold buffers of the SRAM inputs
-# may use them once the clock tree is in. Chains are judged on the final one.
+# may use them once the clock tree is in. Chains are judged on the final one,
+# against the list of their reordering after the tree.
 check-floorplan-final:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(CHECK_RESULTS)/2_floorplan.odb --placed $(CHECK_RESULTS)/3_place.odb \
-	  --chains $(CHECK_RESULTS)/3_3_scan_chains.txt --scan-database $(CHECK_RESULTS)/6_final.odb
+	  --chains $(CHECK_RESULTS)/4_1_scan_chains.txt --scan-database $(CHECK_RESULTS)/6_final.odb
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(CHECK_RESULTS)/6_final.v
@@ -31,7 +32,9 @@ check-reset-x:
 
 # CHECKS ON THE RTL
 # These need no flow results. A module of design.json that differs from the
-# frozen RTL is proved equivalent to its frozen copy, in both directions.
+# frozen RTL is proved equivalent to its frozen copy, in both directions. The
+# three files of the channel port retiming are proved together against the
+# frozen top level instead, at the channel macro pins.
 RTL_FREEZE ?= 6f64de8
 
 check-reset-x-rtl:

@@ -20,13 +20,17 @@ module engine_tb;
   logic              blk_illegal;
   logic              blk_length_error;
   logic              eng_half;
-  logic              eng_busy;
+  logic              eng_release;
   logic              rel_valid;
   logic              rel_half;
   logic [7:0]        ch_addr;
   logic              ch_ce;
   logic              ch_we;
   logic [191:0]      ch_wdata;
+  logic [7:0]        ch_addr_next;
+  logic              ch_ce_next;
+  logic              ch_we_next;
+  logic [191:0]      ch_wdata_next;
   logic [191:0]      ch_rdata;
   logic [2:0][7:0]   st_addr;
   logic [2:0]        st_ce;
@@ -49,13 +53,31 @@ module engine_tb;
     .blk_valid(blk_valid), .blk_ready(blk_ready), .blk_half(1'b0), .blk_code(blk_code),
     .blk_size(blk_size), .blk_rows(blk_rows), .blk_cap(blk_cap), .blk_tag(blk_tag),
     .blk_info_bits(blk_info_bits), .blk_illegal(blk_illegal),
-    .blk_length_error(blk_length_error), .eng_half(eng_half), .eng_busy(eng_busy),
+    .blk_length_error(blk_length_error), .eng_half(eng_half), .eng_release(eng_release),
     .rel_valid(rel_valid), .rel_half(rel_half),
-    .ch_addr(ch_addr), .ch_ce(ch_ce), .ch_we(ch_we), .ch_wdata(ch_wdata), .ch_rdata(ch_rdata),
+    .ch_addr_next(ch_addr_next), .ch_ce_next(ch_ce_next), .ch_we_next(ch_we_next),
+    .ch_wdata_next(ch_wdata_next), .ch_rdata(ch_rdata),
     .st_addr(st_addr), .st_ce(st_ce), .st_we(st_we), .st_wdata(st_wdata), .st_rdata(st_rdata),
     .tt_addr(tt_addr), .tt_ce(tt_ce), .tt_we(tt_we), .tt_wdata(tt_wdata), .tt_rdata(tt_rdata),
     .pk_valid(pk_valid), .pk_ready(pk_ready), .pk_type(pk_type), .pk_data(pk_data)
   );
+
+  // CHANNEL PORT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ch_ce <= 1'b0;
+      ch_we <= 1'b0;
+    end else begin
+      ch_ce <= ch_ce_next;
+      ch_we <= ch_we_next;
+    end
+    if (ch_ce_next) begin
+      ch_addr <= ch_addr_next;
+    end
+    if (ch_we_next) begin
+      ch_wdata <= ch_wdata_next;
+    end
+  end
 
   // MEMORIES
   for (genvar part = 0; part < 3; part++) begin : g_channel

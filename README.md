@@ -35,7 +35,7 @@ through the committed flow, finished without its post-route timing ECO (`runs/ro
 | coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
 | signal routing | M1 to M7 | M2 to M7 used, nothing above; 0 router violations after 7 iterations; no antenna violation; 845 slew misses at SS | `base-7` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical miss (open under `signoff/pending`); every measured item of grid, lvs, routing, ir and drc passed, and those failed only on stale base-4 rows, since removed; 21 checks passed; power 112.3 mW | `runs/signoff_base7.rst` | `runs/signoff_base7.rst` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical miss (open under `signoff/pending`); every measured item of grid, lvs, routing, ir and drc passed, and those failed only on stale base-4 rows, since removed; 21 checks passed; power 112.3 mW | `runs/signoff_base7.rst` |
 | IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-7` |
 | B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4; the B1 ECO stops on the A0 of base-7 | `runs/b1_trial_base4.rst`, `runs/route_base7.rst` |
 
@@ -76,12 +76,27 @@ The design is **not signed off**. What stands, from the commit that carries this
 
 ### RTL freeze
 
-The RTL is frozen at commit 6f64de8, the RTL of the routed runs. One change came after it,
-for a failing own check: Icarus 13 stopped on five lines of the frozen RTL, so the four-state
-reset check could not run on the RTL. Commit 0b79855 rewrites those lines, and
+The RTL is frozen at commit 6f64de8, the RTL of the routed runs. Two changes came after it.
+The first was for a failing own check: Icarus 13 stopped on five lines of the frozen RTL, so the
+four-state reset check could not run on the RTL. Commit 0b79855 rewrites those lines, and
 `make check-equiv-rtl` proves each changed module equivalent to its frozen copy in both
 directions, with unknown values modelled. Later changes to `rtl/` need a reason from a
 report, a review or a failing test, named in the commit.
+
+The second is for the worst setup path of the sign-off of run base-7 (`func` mode, SS corner),
+`u_engine.eng_half$_SDFFE_PN0P_` to `u_chan_a1.u_ram` at `wd_in[17]`, slack -0.0872 (VIOLATED),
+with `u_chan_b0` missing as well. The channel macros were driven through the engine and writer
+mux behind their registers, and its select fanned out to both stacks. Each stack now has an
+owner flag and its own port registers (ce, we, address, write data) beside it, loaded with the
+next values of the engine and the LLR writer, so every SRAM input comes from a register and
+latency and access order stay as they were. An assertion in the top level rebuilds the frozen
+mux and, in every bench run, compares each channel macro's ce and we in every cycle, its
+address while enabled and its data while written. `make check-equiv-rtl` proves the three
+retimed files together against the freeze by induction on the same comparison, and every other
+changed file on its own as before. On this RTL, `signoff --only lock,design,bench` passes with
+unchanged figures (52,523 bench cycles, 1,610 LDPC and 616 polar iteration cycles), coverage
+reaches 99.2% of lines and 98.3% of branches, and mutants are caught 29 of 30 and 18 of 20.
+Synthesis and the flow have not been run on it yet, so its timing is not measured.
 
 ## Tools
 

@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ulva_fec.toml
 JOBS ?= 8
 
-.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci own-checks signoff
+.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci-flow ci own-checks signoff
 
 all: signoff
 
@@ -43,7 +43,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-ci: model-test ci-function place check-floorplan early
+# The function checks run beside the flow, which stops at global placement.
+# Both run to the end, and the target fails if either failed.
+ci-flow: check-floorplan-global early-global
+
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 -k ci-function ci-flow
 
 # FULL SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the sign-off command and

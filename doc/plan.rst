@@ -313,10 +313,12 @@ Crossings
 Size and lane count
 -------------------
 
-The first synthesis of the full RTL at 32 lanes (flow run ``base``, LVT at SS, 909 ps) gave
-99,826 cells, 11,966 um2 of standard cells and 12,728 flops; a later synthesis gave 100,535
-cells and 12,351 flops. The specification's planned size is 100,000 cells, and the architects
-accepted 24 to 40 lanes. We keep 32:
+The hand-off sheet of the specification estimates the block at about 50,000 cells. The first
+synthesis of the full RTL at 32 lanes (flow run ``base``, LVT at SS, 909 ps) gave 99,826
+cells, 11,966 um2 of standard cells and 12,728 flops, and a later synthesis gave 100,535 cells
+and 12,351 flops, about twice the estimate. The planned size is therefore corrected to
+100,000 cells, the cells figure of the locked limits, of which sign-off allows 1.5 times.
+The architects accepted 24 to 40 lanes. We keep 32:
 
 - Below 32 lanes a column of Zc = 128 no longer fits in four words (k would reach 6), so the
   interleaved layout would need a fifth and sixth word per column and Zc 128 throughput would
@@ -390,10 +392,31 @@ power from the workload run.
 Clock trees
 ~~~~~~~~~~~
 
+Budget. Skew takes from the setup of the longest paths and from the hold of the shortest,
+and both kinds run between lanes and lane groups all over the die. We give the tree at most
+50 ps of routed register skew on ``clk`` at SS (5.5% of the period), which leaves the 830 ps
+of logic and wire of the timing budget about 780 ps, and keeps the hold buffers of a
+neighbour-to-neighbour shift path to one or two. Insertion delay costs the 5% late derate
+only on the part of two clock paths that is not shared, but it moves every port register
+away from the pin, so we hold it to at most 500 ps at SS. ``pclk`` gets the same 50 ps, and
+its registers sit at the port budget's mean arrival within the port skew of sign-off.
+
 - Both trees are built by the flow's tree builder from BUFx12f under a BUFx24 root, with
   clock wires estimated on M5 (about 19 ohm/um rather than the platform's 51).
 - The four clock gates of the lane groups are sinks of the ``clk`` tree, and each gated
-  branch gets a tree of its own that the builder balances against the ungated registers.
+  branch gets a tree of its own. The builder balances it against the ungated registers only
+  coarsely: on run base-7 the arrivals at SS spread over 95 ps on its own estimate and
+  133 ps routed, with the latest leaves at the west edge and under two of the gates.
+- The flow then balances the built tree bottom-up (``flow/clock_balance.tcl``). Every branch
+  of a tree node that arrives more than 6 ps before its latest sibling gets a chain of
+  BUFx4f pads at its input (about 25 ps each), or, if it is short by less than one pad, its
+  first buffer one size smaller. What each level leaves adds up over the nine levels, so
+  two last passes pad or slow each leaf against the latest sink of its clock. This runs
+  after the tree on the tree's estimate and again after global routing on global-route
+  parasitics, which followed the routed arrivals of run base-7 more closely (7 ps standard
+  deviation against 10).
+- After the tree, the scan chains are reordered so that neighbours in a chain hang on the
+  same leaf buffer (``flow/scan_restitch.tcl``), which keeps the skew between them near zero.
 - The SRAM clock pins are taken off the net before the tree is built and hung on it
   afterwards, each through a buffer of its own beside the pin. The buffer is fed from the
   tree net whose arrival puts the SRAM about 80 ps ahead of the median register at SS. The

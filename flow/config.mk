@@ -81,7 +81,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # CLOCK TREE
 # Timing is repaired in cts_post.tcl, after the SDC has been read again with
-# the tree built. The hold margin is on top of the SDC's 8 ps uncertainty.
+# the tree built and balanced. The hold margin is on top of the SDC's 8 ps
+# uncertainty, and covers the routed clock arriving up to about 20 ps away
+# from its estimate relative to a neighbouring leaf.
 # BUFx12f through the tree under a BUFx24 root: on this placement it gave
 # 73 ps of register skew and 412 ps of median latency at SS, against 85 ps
 # and 445 ps with the stock BUFx24 throughout (run record of the tree).
@@ -89,7 +91,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# ELECTRICAL REPAIR
+# On run base-7 the routed slew of nets that repair had left at the 320 ps
+# limit reached 395 ps at SS and 428 ps at FF, mostly on the scan enable's
+# buffer tree, so repair aims 30% under the limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

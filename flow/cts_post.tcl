@@ -2,6 +2,20 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# BALANCE
+# Pads are BUFx4f, the smallest buffer whose delay stays near 25 ps at SS
+# ahead of any tree buffer.
+set ::clock_pad_tolerance 6.0
+source $::env(FLOW_DIR)/clock_balance.tcl
+set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set after_edit {detailed_placement; estimate_parasitics -placement}
+balance_clock clk clk $pad_master cts {} $after_edit
+balance_clock pclk pclk $pad_master cts {} $after_edit
+
 # SRAM CLOCKS
 # Each SRAM gets a clock buffer of its own beside its pin, fed from the
 # tree net whose arrival puts the SRAM about 80 ps ahead of the registers at
@@ -9,9 +23,6 @@ set block [ord::get_db_block]
 # registers, so an early SRAM clock saves their hold buffers, and the read
 # data (218 ps) gains the same time toward its capture registers. Branches
 # behind clock gates are not tapped.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
 
 proc tree_buffers {net} {
   set buffers {}
@@ -101,6 +112,8 @@ foreach {name net_name} $::sram_clock_nets {
 global_connect
 detailed_placement
 utl::info FLW 933 "Hung $hung SRAM clock pins on the register tree."
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 
 # TIMING REPAIR
 # The port budgets count from the registers' mean clock arrival, which the

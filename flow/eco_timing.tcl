@@ -8,10 +8,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 # EXTRACTED PARASITICS
-# Each corner reads the extraction on its own, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Each corner reads the extraction on its own, as sign-off does. The
+# extraction runs in a session of its own, because extract_parasitics
+# rewrites the wires of every routed net in its database. The detailed router
+# then failed on nets that the ECO had not touched (run base-7).
+proc extract_to_spef {odb spef} {
+  set commands [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"] \n]
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
+}
+
+extract_to_spef $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -26,10 +36,14 @@ proc report_slack {label} {
 }
 report_slack "Routed, before the ECO"
 
-# CELLS AND PLACES BEFORE
+# CELLS, PLACES AND PINS BEFORE
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
 }
 
 # REPAIR
@@ -60,11 +74,34 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -max_iterations 300
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-detailed_placement
 
-# Every net of a new, moved or resized cell loses its wires and is routed
-# again from its updated guide.
+# LEGALISATION
+# Unchanged cells are locked, so that only new and resized cells move and the
+# wires around them stay valid. Unlocked, the placer moved 3,395 untouched
+# cells in run base-7.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Every net of a new, moved or resized cell, and every net whose pins
+# changed, loses its wires and is routed again from its updated guide.
 set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $pins_before $name] &&
+      [dict get $pins_before $name] eq [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]])} continue
+  dict set touched $name $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -93,13 +130,11 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # EXTRACTED PARASITICS AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_to_spef $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
 }
 report_slack "After the ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

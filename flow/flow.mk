@@ -27,7 +27,7 @@ ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -ex
 # clock tree on, where setup repair may use it.
 ORFS_EARLY = $(ORFS) ASAP7_USE_VT='LVT RVT'
 
-.PHONY: synth floorplan place grt cts route eco-timing final final-noeco finish-only views early check-floorplan
+.PHONY: clock-spread synth floorplan place place-global check-floorplan-global early-global grt cts route eco-timing final final-noeco finish-only views early check-floorplan
 
 synth:
 	$(ORFS_EARLY) synth
@@ -40,6 +40,19 @@ floorplan: synth
 place: floorplan
 	$(ORFS_EARLY) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+
+# GLOBAL PLACEMENT ONLY
+# Continuous integration stops after global placement, which already holds
+# the scan chains and every constraint that the early sign-off judges.
+place-global: floorplan
+	$(ORFS_EARLY) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-floorplan-global: place-global
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --global-placement \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb
+
+early-global: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 grt: place
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=5_0_congestion
@@ -115,6 +128,17 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ulva_fec.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/ulva_fec.spef
 	cp constraints/func.sdc constraints/shift.sdc $(FLOW_VIEWS)/
+
+# CLOCK SPREAD
+# Every sink's late arrival at SS with its path through the tree, and a
+# summary by clock, clock gate and SRAMs.
+SPREAD_STAGE ?= 6_final
+SPREAD_FILE = $(FLOW_REPORTS)/$(SPREAD_STAGE)_clock_sinks_slow
+
+clock-spread:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_sinks.tcl REPORT_STAGE=$(SPREAD_STAGE) REPORT_CORNER=slow \
+	  CLOCK_SINKS_FILE=$(SPREAD_FILE).tsv RUN_LOG_NAME_STEM=$(SPREAD_STAGE)_clock_sinks
+	python3 scripts/clock_spread.py $(SPREAD_FILE).tsv | tee $(SPREAD_FILE).txt
 
 # PICTURES
 # A small layout picture of any stage for runs/, reduced with ImageMagick.

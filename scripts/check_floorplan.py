@@ -341,6 +341,8 @@ def main():
     parser.add_argument("--placed", required=True, help="database after detailed placement")
     parser.add_argument("--chains", help="chain list of the scan stitch (default: beside --placed)")
     parser.add_argument("--scan-database", help="database whose chains are traced (default: --placed)")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="--placed is a global placement, before the keep-outs are laid")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -349,7 +351,10 @@ def main():
     check_floorplan(check, floorplan, settings)
     placed = load("floorplan", args.placed)
     sides = check_macros(check, placed, settings)
-    check_keepouts(check, placed, settings, sides)
+    if args.global_placement:
+        print("note keep-outs not judged: detailed placement lays them and moves cells out of them")
+    else:
+        check_keepouts(check, placed, settings, sides)
     check_pins(check, placed)
     chains = args.chains or os.path.join(os.path.dirname(args.placed), "3_3_scan_chains.txt")
     check_scan(check, load("floorplan", args.scan_database) if args.scan_database else placed, chains)

@@ -1,99 +1,90 @@
-Clock tree of run base-4
-========================
+Clock tree
+==========
 
-Run ``base-4`` took the present RTL (6f64de8) through the committed flow with the tree
-hooks of this record (``make final FLOW_CORES=8``). Placement gave WNS +13.6 ps at SS with
-ideal clocks. The first tree on older RTL (``base-3 tree``) had shown 151 ps of register
-skew at SS, hold at -121.9 ps before repair at both corners, and 17,328 hold buffers.
+The budget is in the plan (Clock trees): at most 50 ps of routed register skew on ``clk`` and
+on ``pclk`` at SS, and at most 500 ps of insertion. Figures below are late arrivals at SS,
+written by ``make clock-spread`` (``flow/clock_sinks.tcl``, summary by
+``scripts/clock_spread.py``).
 
-Causes
-------
-- Hold at -121.9 ps at both corners pointed at the SRAMs, whose only view is typical. The
-  SRAM inputs need 50 ps of hold, and the old hook hung each SRAM on a new buffer fed from
-  the input net of its nearest leaf buffer, so the SRAMs were clocked up to 80 ps after
-  the registers that drive them.
-- The stock tree used BUFx24 at every level.
+Where the spread of run base-7 came from
+----------------------------------------
 
-Fixes
------
-- ``flow/cts_post.tcl`` taps the SRAM clocks by arrival. It reads the SDC again with the
-  tree built, takes the median register arrival at SS, and hangs each SRAM's own buffer on
-  the tree net whose arrival puts the SRAM about 80 ps ahead of it (cost: miss of the
-  target plus 0.3 ps per micron of wire). The read data (218 ps) gains the same time toward
-  its capture registers, and every SRAM input is driven from a register.
-- ``CTS_ARGS`` builds the tree from BUFx12f under a BUFx24 root. Trial trees on the same
-  placement, before any repair (placement parasitics, M5 clock wires, SS):
+Run base-7 (flow 9a6b245) routed with 132.7 ps of register skew on ``clk`` and 143.6 ps on
+``pclk`` (sign-off, SS), which caused nearly all of its hold misses (scan shift paths between
+lanes) and part of its setup misses. We traced every sink back through the tree on the routed
+database (SPEF), on the tree's own estimate (``4_cts``, M5 clock wires) and on global-route
+parasitics (``5_1_grt``):
 
-  ==========================  ============  ===========  ==========
-  buffers                     median (ps)   skew (ps)    p1 to p99
-  ==========================  ============  ===========  ==========
-  BUFx24 (stock)              445           85           76
-  BUFx12f, BUFx24 root        412           73           60
-  BUFx12f and 16f, clusters   406           98           66
-  of 20 within 40 um
-  ==========================  ============  ===========  ==========
+=======================  ======  ===============  ===============  ===============
+sinks                    count   tree estimate    global route     routed
+=======================  ======  ===============  ===============  ===============
+``clk`` registers        12,279  375-470 (95)     354-468 (115)    349-481 (133)
+ungated                  9,175   389-471 (82)     360-464 (104)    356-460 (104)
+gate 0                   776     389-429 (40)     362-455 (93)     358-467 (108)
+gate 1                   776     379-470 (91)     354-468 (115)    356-481 (125)
+gate 2                   776     382-441 (59)     365-417 (52)     358-423 (65)
+gate 3                   776     375-457 (82)     355-400 (46)     349-406 (58)
+SRAMs                    10      341-389 (48)     309-355 (46)     312-353 (41)
+``pclk`` registers       251     219-344 (124)    200-349 (149)    200-343 (144)
+=======================  ======  ===============  ===============  ===============
 
-  ``-balance_levels`` gave the same tree as the stock run.
-- Setup repair after the tree may use SLVT cells (the specification allows 28% of cells);
-  hold repair stays on LVT.
+(ps, min-max with the spread in brackets.)
 
-Results
+- The spread is between subtrees, not inside them: the sinks of one leaf buffer lie within
+  1.4 ps of each other (median; 26.7 ps at most), and leaf nets span 14.5 um (median).
+- The tree builder already left 95 ps on its own estimate. Its latency balancing inserted no
+  delay buffer (``CTS-0036``). The latest leaves sat at the west edge between the channel
+  stack and the first state SRAM (x 30 to 42 um), under the ungated subtree
+  ``clkbuf_2_1_*`` and under gates 0 and 1, whose subtrees span the die from west to east.
+- Gated and ungated sinks both have long tails, and depth (9 or 10 cells) does not explain
+  the spread; the position of the subtree does.
+- Routing moved arrivals against the tree's estimate by -44 to +9 ps (1st to 99th
+  percentile), and by up to +43 ps on gate 0's subtree. Global-route parasitics followed the
+  routed arrivals better (correlation 0.954 against 0.910, residual standard deviation 7.1 ps
+  against 9.8 ps). With the trunks' non-default rule lifted, as the flow does around
+  incremental routes, they read about 80 ps slow, so the rule has to stay on while
+  estimating.
+- ``pclk`` sinks sat at depths 4, 5 and 6 (12, 219 and 20 sinks at 220, 307 and 313 ps).
+
+Changes
 -------
-From ``4_1_cts.log`` and ``make cts``'s clock reports (placement parasitics)::
 
-    [INFO FLW-0936] Register clock at SS: median 412.5 ps, SRAM target 332.5 ps.
-    [INFO FLW-0934] Before repair at slow: setup -34.6 ps, hold -70.0 ps.
-    [INFO FLW-0934] Before repair at fast: setup 176.8 ps, hold -81.5 ps.
-    [INFO RSZ-0032] Inserted 9473 hold buffers.
-    [INFO FLW-0935] After repair at slow: setup 3.0 ps, hold 12.4 ps.
-    [INFO FLW-0935] After repair at fast: setup 180.5 ps, hold 6.5 ps.
+- ``flow/clock_balance.tcl`` balances the built tree. Bottom-up, every branch that arrives
+  more than 6 ps before its latest sibling gets a chain of BUFx4f pads at its input (about
+  25 ps each, measured after each pass), or, if it is short by less than one pad, its first
+  buffer one size smaller (down to BUFx8). Two last passes do the same for each leaf against
+  the latest sink, since what each level leaves adds up over nine levels. It runs after the
+  tree on the tree's estimate and again at the end of global routing on global-route
+  parasitics with the trunk rule on.
+- ``flow/scan_restitch.tcl`` reorders each scan chain after the tree, so that neighbours hang
+  on the same leaf buffer.
 
-    clock  sinks  kind  early_min  early_max  late_min  late_max  skew  (slow, placement estimate, ps)
-    pclk     251  flop      228.9      290.5     260.0     337.7   77.7
-    clk    12279  flop      334.6      422.1     389.0     488.8   99.7
-    clk       10  sram      307.7      377.2     352.1     432.3   80.2
+Trials on the placement of run base-7
+-------------------------------------
 
-=================================  ================  ================
-figure                             base-3 tree       base-4
-=================================  ================  ================
-setup before repair, SS            -186.9 ps         -34.6 ps
-hold before repair, SS / FF        -121.9 / -121.6   -70.0 / -81.5
-hold buffers                       17,328            9,473
-setup after repair, SS             -114.1 ps         +3.0 ps
-register skew, SS                  151 ps            99.7 ps
-=================================  ================  ================
+Balancing alone on the ``4_cts`` database of base-7 (tree estimate, SS):
 
-Of the 9,473 hold buffers, 2,909 end on scan inputs (SI), 2,623 ahead of logic, 370 on
-flop data pins and 159 on SRAM write data, counted by following each buffer's output to
-its first cell that is not a hold buffer.
+==================================  ==================  ==================  ===========
+version                             ``clk``             ``pclk``            pads
+==================================  ==================  ==================  ===========
+as built                            375.2-470.5 (95.3)  219.3-343.7 (124.4)
+BUFx2 pads, fixed 14 ps step        588.2-649.2 (61.0)  432.6-473.0 (40.4)  1,143 + 129
+BUFx4f pads, measured step          413.7-472.4 (58.7)  308.3-337.4 (29.1)  106 + 40
+plus slowing by one size            430.7-470.5 (39.8)  306.2-337.4 (31.2)  106 + 40
+plus two passes by leaf             438.5-466.1 (27.6)  315.4-337.5 (22.1)  254 + 47
+==================================  ==================  ==================  ===========
 
-Global route
-------------
-Global route of the same run had no overflow (28.3% of the resources used, M2 the fullest
-at 42.4%, M7 at 3.0%). With global-route parasitics setup fell to -171.9 ps on the reverse
-network's input stage, and the bounded repair after global route took it to -43.4 ps with
-16 endpoints failing.
+The first version overshot: a BUFx2 driving a tree buffer takes about 33 ps, not 14, so
+every pass pushed the latest branch later. The step is now measured on the pads placed.
 
-Hold came back with global-route parasitics: 1,914 endpoints, worst -77.4 ps on a spare
-flop's scan input in the ``pclk`` chain. The repair after global route then took about 3 s an
-iteration. After 830 iterations (40 minutes) it was still gaining about 3 ps of TNS an
-iteration, and its worst endpoint had not moved. A second attempt with ``-max_iterations
-400`` passed iteration 420, since that option does not bound the hold repair, so the step was
-stopped again and rerun without hold repair (flow 8166983); hold left after
-the tree is repaired on the routed database with extracted parasitics instead
-(``flow/eco_timing.tcl``). From the rerun's log::
+The whole tree step on the same placement (``ctstrial``, before the leaf passes) gave::
 
-    [INFO FLW-0940] After repair at slow: setup -46.0 ps, hold -73.9 ps.
-    [INFO FLW-0940] After repair at fast: setup 176.9 ps, hold -86.8 ps.
+    [INFO FLW-0970] Clock clk before balancing: sinks from 375.2 to 469.7 ps.
+    [INFO FLW-0971] Clock clk pass 4: 0 branches padded, 33 slowed, 22.4 ps a pad, sinks from 422.8 to 455.7 ps.
+    [INFO FLW-0964] Scan restitched by leaf cluster: 45492 um between flops (29476 before), 11436 hops within a leaf (6477 before).
+    [INFO RSZ-0032] Inserted 6531 hold buffers.
 
-The spare flop's path met hold by 33.3 ps at FF with placement parasitics after the tree,
-and the ``pclk`` tree reaches its 251 sinks with 361 um of average sink wire, so its skew is
-the first suspect; it has not been traced with routed parasitics yet.
-
-Open
-----
-- The tree's skew grew from 73 ps in the trial to 99.7 ps once repair had resized its
-  loads; the spread within one region of the die, not between regions, is most of it.
-- The SRAMs came out 40 to 55 ps ahead of the registers rather than 80, because the new
-  buffer and its wire take more than the 25 ps allowed.
-- No SLVT cell was used by the repair after the tree (every cell is LVT, six are RVT).
+against 8,805 hold buffers on base-7 (hold margin 20 ps here, 10 ps there). Its global route,
+with the balancing then placed ahead of the repairs, read 394.7-474.9 ps before and
+409.6-461.7 ps after four passes, and stopped in ``repair_design`` with EST-0104
+(inconsistent parasitics), so the balancing at global route now comes after the repairs.

@@ -78,11 +78,34 @@ the log full of single-net markers on M2 and M3 around (72.76, 68.69) um::
     Warning: marker bloat 4x width but could not find two grids to add marker cost
 
 It held 36 GB while the sign-off run was using 10 GB, and the machine had started to swap,
-so we stopped it. The cause is not found. The markers name one or two nets in a small area,
-which points at a new or resized cell whose pins the router cannot reach from the old wires
-around it, rather than at general congestion. The next step is to route the ECO with the
-touched nets' neighbours ripped up within a small window, or to legalise the new buffers
-with the old cells locked, as the closing notes advise.
+so we stopped it.
+
+The cause is the extraction in the ECO's own session. ``extract_parasitics`` rewrites the
+wires of every routed net in the database, ordered from the driver, and the router then
+marks the junctions of nets that the ECO never touched. Neither marked net at
+(72.76, 68.69) um was touched (``_010592_`` is a scan hop, ``net20755`` a scan-enable leaf
+with 83 pins), no cell there was new, moved or resized, and ``check_placement`` was clean.
+We repeated the ECO's edits on a copy of the ``noeco`` database and routed a 40 by 24 um
+cut around that point at 4 threads. The same cut with fill removed and nothing else
+changed routed with no violations, and it gave 49,138 once ``extract_parasitics`` had run
+in the routing session. The ECO script now extracts in a separate session that only writes
+the SPEF, writes its database before the final extraction, locks the unchanged cells
+around legalisation and routes again every net whose pins changed.
+
+=====================================  ==============  ==============
+reproduction, before detailed route    old script      new script
+=====================================  ==============  ==============
+unchanged cells moved by legalisation  3,395           0
+nets routed again                      13,436          7,319
+cut, violations after iteration 0      44,982          135
+cut, nets with unreached pins          271             0
+cut, end of routing                    DRT-0206        0 violations
+=====================================  ==============  ==============
+
+The slack read before repair is unchanged (-87.2 ps setup, -88.5 ps hold at SS), since the
+SPEF from the separate session equals the old one line for line below its header. The
+ECO has not yet been routed on the whole die, so its run time, memory and slack after
+routing are still open.
 
 B1 ECO on the new A0
 --------------------

@@ -110,10 +110,11 @@ ROM generator import it) and `pytest`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run signoff/ulva_fec.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, then side by side `signoff run signoff/ulva_fec.toml --only lock,design,bench,mutants,coverage` and the flow through global placement, with the floorplan and scan check (keep-outs are judged only after detailed placement) and `signoff run --early` on the globally placed database |
 | `make bench` | the testbench through `signoff` (lock, design, bench) |
 | `make place` | synthesis, floorplan and placement in `build/flow/` |
 | `make grt` | global route of the placed design, with the congestion map |
+| `make clock-spread` | every clock sink's late arrival at SS and its tree path, summarized by clock, gate and SRAMs (`SPREAD_STAGE=4_cts`, `5_1_grt` or `6_final`) |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
 | `make final` | clock tree, routing, the post-route timing ECO, fill and GDS |
 | `make final-noeco` | the routed database as it was before the timing ECO, finished to GDS as variant `noeco` |

@@ -33,7 +33,7 @@ proc net_span {net} {
 }
 
 set out [open $::env(CLOCK_SINKS_FILE) w]
-puts $out "pin\tclock\tkind\tlate_ps\tx_um\ty_um\tdepth\tgate\tleaf\tleaf_fanout\tleaf_span_um\tpath"
+puts $out "pin\tclock\tkind\tlate_ps\tslew_ps\tx_um\ty_um\tdepth\tgate\tleaf\tleaf_fanout\tleaf_span_um\tpath"
 proc write_sink {out pin} {
   set clocks [get_property $pin clocks]
   if {![llength $clocks]} return
@@ -75,8 +75,9 @@ proc write_sink {out pin} {
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  puts $out [format "%s\t%s\t%s\t%.1f\t%.2f\t%.2f\t%d\t%s\t%s\t%d\t%.1f\t%s" $name $clock $kind \
-    $arrival [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+  set slew [get_property $pin slew_max_rise]
+  puts $out [format "%s\t%s\t%s\t%.1f\t%.1f\t%.2f\t%.2f\t%d\t%s\t%s\t%d\t%.1f\t%s" $name $clock $kind \
+    $arrival $slew [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
     [llength $path] $gate [lindex [split [lindex $path 0] :] 0] [llength [$leaf_net getITerms]] \
     [net_span $leaf_net] [join $path ,]]
 }

@@ -88,7 +88,8 @@ foreach {name net_name} $::sram_clock_nets {
   }
   lassign $best cost tap arrival distance
 
-  set master [$tap getMaster]
+  # A tap may be a pad buffer, too weak for the wire to the SRAM pin.
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$hung]
   set net [odb::dbNet_create $block sram_clock_$hung]
   $net setSigType CLOCK

@@ -43,6 +43,10 @@ def main():
             gate = re.sub(r".*g_gate\\?\[(\d+)\\?\].*", r"gate \1", entry["gate"])
             groups.setdefault(f"clk {'ungated' if gate == '-' else gate}", []).append(late)
 
+    slews = [float(entry["slew_ps"]) for entry in rows if "slew_ps" in entry]
+    if slews:
+        worst = max(rows, key=lambda entry: float(entry["slew_ps"]))
+        print(f"worst clock slew {float(worst['slew_ps']):.1f} ps at {worst['pin']}")
     print(f"{'sinks (late, ps)':<28} {'count':>6} {'min':>7} {'p1':>7} {'median':>7} {'p99':>7} {'max':>7} {'spread':>7}")
     for name in sorted(groups):
         print(row(name, groups[name]))

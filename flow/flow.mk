@@ -14,7 +14,8 @@ SIGNOFF_CONFIG ?= signoff/ulva_fec.toml
 # the RTL, and SLVT cells only from setup repair after the clock tree.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe in parallel (make ci runs with -j 2).
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \

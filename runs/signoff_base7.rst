@@ -92,3 +92,19 @@ The five failed checks fail only on their stale rows, which are now removed from
 electrical open. The mutants check passed with the survivors it lists (``chan_a_ce[1]``
 stuck at 1, a constant bit in ``u_engine.u_reverse.use_direct``, ``group_enable[3]`` stuck
 at 1 at a clock gate), which stay listed as weaknesses of the testbench.
+
+Recorded run
+------------
+The whole run was repeated with ``--record`` on the same database (variant ``noeco``) from a
+clean checkout of 2ca6ac4 (RTL equal to 0b79855), ``-j 5``, 88 minutes. It wrote the figures
+of ``runs/signoff.csv``. In that checkout there was no copy of the locked limits beside the
+project, so the lock check was not applicable there; the same limits file passes the lock
+check in the project. Every other check gave the result above, now with the present pending
+rows::
+
+    SIGNOFF OPEN ulva_fec (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... die_area_um2=60466 ... die_aspect=1.6 ... setup_slack_ns=-0.087178 hold_slack_ns=-0.088476 ...
+
+A first attempt from the working tree was discarded: it read RTL that was being changed
+during the run, and its ``rtl`` check compared the base-7 netlist against that RTL.

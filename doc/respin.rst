@@ -174,10 +174,16 @@ We tried the script and the checks on three databases before run base-7:
 - ``old base``: an older spare-cell database routed to ``5_1_grt.odb``.
 
 On the routed A0 of run base-7 (flow 9a6b245, finished without the timing ECO), ``b1-eco``
-stops with signal 11 in ``global_route -end_incremental``, right after the spares are
-connected. It stops there also with the clock trunk rule lifted, with ``5_route.odb`` as the
-base and with the flow's routing layers set, so B1 has no build on that A0 yet. The record
-of run base-7 in ``runs/`` gives the trials.
+first stopped with signal 11 after the spares were connected. It was not the incremental global
+route, which prints nothing, but the copy of the held wires that follows it. 109 clock nets of
+base-7 carry the non-default rule ``clock_trunk``, and DEF writes their default-width segments
+with ``TAPER`` after the layer (``NEW M2 TAPER ( 58401 36027 ) RECT ( -23 -9 0 9 )``). The
+patch reader took ``TAPER`` for the layer, so ``dbSBox_create`` got no layer and crashed. A
+single pin moved (the tie-high onto ``lead[1]``) was enough, because one of those clock nets
+lies within 5 um of nearly every touched net. The reader now takes ``TAPER``, ``TAPERRULE``,
+``STYLE`` and ``MASK``, and the script stops with an error on a patch that it cannot read or
+whose layer is unknown. The record "B1 on the routed A0 of base-7" in ``runs/`` gives the
+build.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +229,11 @@ of run base-7 in ``runs/`` gives the trials.
 Open items
 ----------
 
-- Five corner spacing misses between new and held wires stand in the trial B1. The router
-  sees the rule only between nets that it may move, and routable neighbours were moved and
-  drew more misses, so the fix is still open.
+- The router sees the corner spacing rule only between nets that it may move. The base-4
+  trial B1 kept five misses between new and held wires, and routable neighbours were moved
+  and drew more. The B1 of base-7 has none (sign-off's routing check, and a region check of
+  both databases around the touched nets), but nothing in the script prevents them, so every
+  new A0 needs those checks.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the trial B1.
 - The ECO is written for the A0 netlist of commit 6f64de8. A new A0 synthesis must be tried

@@ -431,10 +431,17 @@ proc in_zone {x0 y0 x1 y1} {
 # DEF of the block.
 set def_file $::env(OBJECTS_DIR)/6_0_eco_a0.def
 write_def $def_file
+set tech [ord::get_db_tech]
 set patches {}
 set stream [open $def_file]
 set in_nets 0
 set name ""
+
+# A segment of a net with a non-default rule that keeps the default width
+# carries TAPER after its layer, as on the clock trunk nets. The layer was
+# once read as TAPER, and the copy with no layer stopped the ECO with signal
+# 11, so every patch must give a known layer and no RECT may be left unread.
+set patch_format {^\s*(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) (\S+)(?: TAPER| TAPERRULE \S+)?(?: STYLE \d+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \)(?: MASK \d+)? RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
 while {[gets $stream line] >= 0} {
   if {!$in_nets} {
     set in_nets [string match {NETS *} $line]
@@ -442,9 +449,15 @@ while {[gets $stream line] >= 0} {
   }
   if {[string match {END NETS*} $line]} break
   if {[regexp {^\s*- (\S+)} $line -> name]} continue
-  if {[regexp {(\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
-    dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+  if {![string match {* RECT *} $line]} continue
+  if {![regexp $patch_format $line -> layer_name x y dx0 dy0 dx1 dy1]} {
+    utl::error FLW 985 "Patch of $name not read: [string trim $line]"
   }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 986 "Patch of $name on unknown layer $layer_name: [string trim $line]"
+  }
+  dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
 }
 close $stream
 file delete $def_file
@@ -472,7 +485,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-set tech [ord::get_db_tech]
 set held {}
 set detached {}
 set copied 0
@@ -486,7 +498,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set shapes [wire_shapes $wire]
   foreach patch [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}] {
-    lappend shapes [list wire [$tech findLayer [lindex $patch 0]] {*}[lrange $patch 1 4]]
+    lappend shapes [list wire {*}$patch]
     incr patched
   }
   $wire detach
@@ -514,11 +526,13 @@ utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near
 # used as they are.
 #
 # The router does not hold new wires to the corner spacing of special wires.
-# On base-4 five M2 and M3 corner spacing misses remain between new wires and
-# held copies, and only sign-off's routing check and DRC find them. Leaving
-# the nets within 5 um of the guides routable gave 60 such misses, since the
-# router moved them too, and a second detailed_route in the same session did
-# not read the wires of nets released after the first.
+# On the base-4 A0 five M2 and M3 corner spacing misses were left between new
+# wires and held copies, which only sign-off's routing check and DRC find. On
+# the base-7 A0 the same route left none, so the result must still be checked
+# around the touched nets against A0. Leaving the nets within 5 um of the
+# guides routable gave 60 such misses, since the router moved them too, and a
+# second detailed_route in the same session did not read the wires of nets
+# released after the first.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route {*}$route_args

@@ -412,9 +412,9 @@ its registers sit at the port budget's mean arrival within the port skew of sign
   BUFx4f pads at its input (about 25 ps each), or, if it is short by less than one pad, its
   first buffer one size smaller. What each level leaves adds up over the nine levels, so
   two last passes pad or slow each leaf against the latest sink of its clock. This runs
-  after the tree on the tree's estimate and again after global routing on global-route
-  parasitics, which followed the routed arrivals of run base-7 more closely (7 ps standard
-  deviation against 10).
+  after the tree on the tree's estimate. A second balancing after global routing was tried
+  on run base-8 and dropped: its incremental routes moved the arrivals by more than the pads
+  could correct.
 - After the tree, the scan chains are reordered so that neighbours in a chain hang on the
   same leaf buffer (``flow/scan_restitch.tcl``), which keeps the skew between them near zero.
 - The SRAM clock pins are taken off the net before the tree is built and hung on it

@@ -74,7 +74,9 @@ foreach {name net_name} $::sram_clock_nets {
 
   set best {}
   foreach tap [tree_buffers [$block findNet $net_name]] {
-    if {[string match sram_clock_buffer_* [$tap getName]]} continue
+    # A pad drives one tree input, and another load there would slow every
+    # sink below it.
+    if {[regexp {^(sram_clock_buffer|clock_pad)_} [$tap getName]]} continue
     lassign [box_centre [$tap getBBox]] x y
     set distance [to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
     set arrival [late_arrival [$tap getName]/Y]
@@ -113,6 +115,10 @@ foreach {name net_name} $::sram_clock_nets {
 global_connect
 detailed_placement
 utl::info FLW 933 "Hung $hung SRAM clock pins on the register tree."
+
+# Each SRAM buffer loads the tree net it taps, which slowed the sinks behind
+# it by up to 20 ps on run base-8, so the tree is balanced once more.
+balance_clock clk clk $pad_master sram {} $after_edit
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
 

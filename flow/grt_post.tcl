@@ -25,22 +25,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 restore_clock_rules $lifted
 
-# CLOCK BALANCE
-# The tree was balanced on its own wire estimate. Global-route parasitics
-# see the layers and detours of the clock wires: on run base-7 they followed
-# the routed arrivals to 7 ps (one standard deviation), against 10 ps for
-# the tree's estimate, so the tree is balanced again here. The trunk rule
-# must stay on for the estimate (without it the trunks read 80 ps slower),
-# and is lifted only around each incremental route. Balancing comes after
-# the repairs, because repair_design stopped with EST-0104 (inconsistent
-# parasitics) after the balancing's incremental routes.
-set ::clock_pad_tolerance 6.0
-source $::env(FLOW_DIR)/clock_balance.tcl
-set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set before_edit {set ::balance_lifted [lift_clock_rules]; global_route -start_incremental}
-set after_edit {detailed_placement; global_route -end_incremental; restore_clock_rules $::balance_lifted; estimate_parasitics -global_routing}
-balance_clock clk clk $pad_master grt $before_edit $after_edit
-balance_clock pclk pclk $pad_master grt $before_edit $after_edit
+# The tree is not balanced again here. On run base-8 the balancing at this
+# point read the clock 80 to 100 ps later than the tree's estimate, its
+# incremental routes alone moved the latest sink by -46 and +25 ps, and its
+# leaf passes added 1,441 pads while the spread grew (runs/clock_tree.rst).
 
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

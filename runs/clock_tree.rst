@@ -84,7 +84,45 @@ The whole tree step on the same placement (``ctstrial``, before the leaf passes)
     [INFO FLW-0964] Scan restitched by leaf cluster: 45492 um between flops (29476 before), 11436 hops within a leaf (6477 before).
     [INFO RSZ-0032] Inserted 6531 hold buffers.
 
-against 8,805 hold buffers on base-7 (hold margin 20 ps here, 10 ps there). Its global route,
-with the balancing then placed ahead of the repairs, read 394.7-474.9 ps before and
-409.6-461.7 ps after four passes, and stopped in ``repair_design`` with EST-0104
-(inconsistent parasitics), so the balancing at global route now comes after the repairs.
+against 8,805 hold buffers on base-7 (hold margin 20 ps here, 10 ps there).
+
+Run base-8
+----------
+
+Run base-8 is the RTL of 11edf0a (channel port registers beside the stacks) through the flow
+of a1f1de2 with the SRAM buffer fix of 696d487. Its tree (tree estimate, SS)::
+
+    [INFO FLW-0970] Clock clk before balancing: sinks from 389.6 to 477.8 ps.
+    [INFO FLW-0971] Clock clk pass 6: 10 branches padded, 540 slowed, 27.9 ps a pad, sinks from 444.2 to 466.2 ps.
+    [INFO FLW-0972] Clock clk: 349 pad buffers.
+    [INFO FLW-0970] Clock pclk before balancing: sinks from 220.0 to 343.9 ps.
+    [INFO FLW-0972] Clock pclk: 49 pad buffers.
+    [INFO FLW-0964] Scan restitched by leaf cluster: 43647 um between flops (28957 before), 11480 hops within a leaf (6846 before).
+    [INFO RSZ-0032] Inserted 7769 hold buffers.
+
+Read again from ``4_cts.odb`` (``make clock-spread SPREAD_STAGE=4_cts``), ``clk`` spread
+over 444.2-501.1 ps (56.9 ps, 1st to 99th percentile 446.9-494.8) and ``pclk`` over
+318.3-337.9 ps (19.6). The late tail came from the SRAM clock buffers, which were hung after
+the balancing and five of which took a pad buffer as their tap: the extra load slowed every
+sink behind that pad. SRAM buffers now never tap a pad. With that fix (rerun of the tree
+step), ``clk`` spread over 444.2-485.4 ps (41.2): the SRAM buffers still load the tree nets
+they tap, and the sinks behind them arrive up to 20 ps late. A second balancing after the
+SRAMs are hung, tried on that database, took ``clk`` to 461.7-484.1 ps (22.4) with 192 more
+pads, and is now part of the tree step (not yet run in a flow)::
+
+    [INFO FLW-0970] Clock clk before balancing: sinks from 444.2 to 485.4 ps.
+    [INFO FLW-0971] Clock clk pass 6: 50 branches padded, 12 slowed, 21.4 ps a pad, sinks from 461.7 to 484.1 ps.
+    [INFO FLW-0972] Clock clk: 192 pad buffers.
+
+The balancing after global route was tried on this run and dropped. Inside the flow's
+session it read the clock 80 to 100 ps later than the tree's estimate (``clk`` 475.7-560.0
+ps before it), its incremental routes alone moved the latest sink by -46 and +25 ps between
+passes, and its leaf passes added 1,441 pads while the spread grew::
+
+    [INFO FLW-0971] Clock clk pass 4: 7 branches padded, 2 slowed, 23.5 ps a pad, sinks from 471.2 to 516.0 ps.
+    [INFO FLW-0971] Clock clk pass 5: 640 branches padded, 37 slowed, 21.9 ps a pad, sinks from 468.5 to 541.3 ps.
+    [INFO FLW-0972] Clock clk: 1719 pad buffers.
+
+Read from that global route in a session of its own, ``clk`` spread over 490.3-541.0 ps
+(50.7) with a clock slew of 115.2 ps at one lane flop, and hold at global route fell to
+-8.0 ps at SS and -11.1 ps at FF.

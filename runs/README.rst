@@ -201,3 +201,13 @@ committed state.
      - 0 (router)
      - 14,466
      - ``route_base7.rst``, ``signoff_base7.rst``
+   * - base-8
+     - 11edf0a, flow a3855aa without the tree's second balancing, 8 threads
+     - global route (stopped there; the tree and global route run again once for the SRAM tap fix)
+     - -34.4
+     - -86.6
+     - +8.2 (SS), -21.4 (FF)
+     - 0
+     - --
+     - --
+     - ``clock_tree.rst``

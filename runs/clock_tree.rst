@@ -126,3 +126,30 @@ passes, and its leaf passes added 1,441 pads while the spread grew::
 Read from that global route in a session of its own, ``clk`` spread over 490.3-541.0 ps
 (50.7) with a clock slew of 115.2 ps at one lane flop, and hold at global route fell to
 -8.0 ps at SS and -11.1 ps at FF.
+
+Run base-8 at global route, in a session of its own (``make clock-spread
+SPREAD_STAGE=5_1_grt``), against base-7 at the same stage. On base-7 this view followed the
+routed arrivals to 7 ps (standard deviation):
+
+=======================  ===============  ===============
+sinks                    base-7           base-8
+=======================  ===============  ===============
+``clk`` registers        354-468 (115)    397-475 (78)
+ungated                  360-464 (104)    403-470 (67)
+gate 0                   362-455 (93)     417-454 (37)
+gate 1                   354-468 (115)    397-475 (78)
+gate 2                   365-417 (52)     400-444 (44)
+gate 3                   355-400 (46)     414-444 (31)
+SRAMs                    309-355 (46)     366-405 (40)
+``pclk`` registers       200-349 (149)    293-353 (59)
+worst clock slew         --               78.6 ps
+=======================  ===============  ===============
+
+(ps, min-max, SS.) The spread at global route fell by a third on ``clk`` and by 60% on
+``pclk``, but both stay over the 50 ps budget, and the worst clock slew (78.6 ps at SS, at a
+lane flop under gate 1) is over the 60 ps limit that sign-off applies at TT. The tree's
+estimate and global-route parasitics still disagree by up to 40 ps between subtrees, mostly
+under gate 1, whose subtree spans the die. The second balancing after the SRAMs, the next
+step of the tree, was not in this run. Cloning each lane-group gate per region, so that no
+gated subtree spans the die, is the change that would attack the rest.
+

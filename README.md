@@ -16,28 +16,30 @@ keeps the review findings and the tests that cover them.
 
 Figures come from the runs named; `runs/README.rst` lists every run. Timing is at SS for
 setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
-uncertainty. Run `base-7` is the present RTL (0b79855, equivalent to the frozen 6f64de8)
-through the committed flow, finished without its post-route timing ECO (`runs/route_base7.rst`).
+uncertainty. Run `base-7` is the RTL of 0b79855 (equivalent to the frozen 6f64de8) through
+flow 9a6b245, finished without its post-route timing ECO (`runs/route_base7.rst`). Run
+`base-8` is the present RTL (11edf0a) through the flow of a3855aa without the tree's second
+balancing, taken to global route only (`runs/clock_tree.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | routed WNS -87.2 ps, TNS -1,309 ps, 79 endpoints (sign-off); placed -56.7 ps, at global route -67.5 ps after repair | `base-7` |
-| hold at SS and FF | no negative slack | routed -88.5 ps (SS), -80.0 ps (FF), on scan shift paths between lanes (sign-off) | `base-7` |
-| clock tree | built from the plan | routed register skew 132.7 ps on `clk` and 143.6 ps on `pclk` at SS, 123.4 and 107.7 ps at FF; insertion up to 481 ps on `clk` at SS; SRAMs 41 ps apart | `base-7`, `runs/clock_tree.rst` |
+| core clock at SS | 909 ps | base-7 routed WNS -87.2 ps, TNS -1,309 ps, 79 endpoints (sign-off); base-8 placed -10.7 ps, at global route -34.4 ps after repair (28 endpoints, worst into a lane adder register), against -56.7 and -67.5 ps on base-7 | `base-7`, `base-8` |
+| hold at SS and FF | no negative slack | base-7 routed -88.5 ps (SS), -80.0 ps (FF), on scan shift paths between lanes (sign-off); base-8 at global route +8.2 ps (SS), -21.4 ps (FF) with 7,907 hold buffers from the tree step, against 8,805 on base-7 | `base-7`, `base-8` |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | base-7 routed 132.7 ps on `clk` and 143.6 ps on `pclk` at SS; base-8 at global route 77.9 ps on `clk` and 59.2 ps on `pclk` (base-7 there: 114.5 and 149.1), insertion up to 475 ps, worst clock slew 78.6 ps at SS | `base-7`, `base-8`, `runs/clock_tree.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
-| planned size | 100,000 cells (1.5 times allowed) | 98,827 cells after synthesis | CI trial 2 |
+| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis | `base-8` |
 | outline | 1.6:1, 47% at floorplan | 311.04 x 194.40 um (1.600); 48.4% at floorplan with scan flops, macros and taps | `check_floorplan` on `base-7` |
 | SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-7` |
 | spare cells | about 2% of cell area, a group in every 25 um square | 1.82% of the other standard-cell area on the routed database, every free 25 um square covered, spare flops in the chains | `check_spares` on `base-7` |
 | global-route overflow | 0 | 0 | `base-7` |
 | testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` pass on the patched RTL | `signoff --only bench` |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff --only mutants` after the B1 bench runs were added |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.3% of branches, no exclusions | `signoff --only coverage` on the RTL of 11edf0a |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (one proved equivalent) | `signoff --only mutants` on the RTL of 11edf0a with case `rotation_z60` |
 | signal routing | M1 to M7 | M2 to M7 used, nothing above; 0 router violations after 7 iterations; no antenna violation; 845 slew misses at SS | `base-7` |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical miss (open under `signoff/pending`); every measured item of grid, lvs, routing, ir and drc passed, and those failed only on stale base-4 rows, since removed; 21 checks passed; power 112.3 mW | `runs/signoff_base7.rst` |
 | IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-7` |
-| B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-4; the B1 ECO stops on the A0 of base-7 | `runs/b1_trial_base4.rst`, `runs/route_base7.rst` |
+| B1 base-layer XOR | zero differences | PASS on 17 base layers, B1 built on the routed A0 of run base-7 | `runs/b1_trial_base7.rst` |
 
 ## Status
 
@@ -52,27 +54,39 @@ The design is **not signed off**. What stands, from the commit that carries this
 - Routed: run `base-7` (flow 9a6b245: the grid joined M6 to M9 through M7 straps, ten M4
   tracks between the stacked SRAMs, a wide rule on the clock trunks) routed with 0 router
   violations and no antenna violation, and was finished to GDS without its post-route
-  timing ECO. The ECO was stopped in its detailed route, which reported 1.56 million
-  markers around one spot at 30% of its first pass (`runs/route_base7.rst`). The hand-off
-  views of that database were written with `make views -o final FLOW_VARIANT=noeco` (one
-  session for each corner).
-- Sign-off: in the whole `signoff run` of A0 on base-7 (`runs/signoff_base7.rst`) every
-  measured item of grid, lvs, routing, ir and drc passed (IR drop 1.70% on VDD and 1.79% on
-  VSS, no power-grid DRC marker left); those five failed only on their stale base-4 rows in
-  `signoff/pending`, which are now removed. Power was 112.3 mW. It misses slack
-  (setup -87.2 ps at SS, hold -80.0 ps at FF), clocks (port-register skew and clock slew)
-  and electrical (845 slew misses at SS). Every miss stands in `signoff/pending` with its
-  figure. The cause of most of the timing misses is routed register skew of 133 ps on
-  `clk`. `runs/signoff.csv` still holds the figures of the recorded base-4 run.
+  timing ECO (`runs/route_base7.rst`). The hand-off views of that database were written
+  with `make views -o final FLOW_VARIANT=noeco` (one session for each corner).
+- Sign-off: the whole `signoff run --record` of A0 on base-7 (`runs/signoff_base7.rst`,
+  figures in `runs/signoff.csv`) gave SIGNOFF OPEN with 24 checks passed: grid, lvs,
+  routing, ir (1.70% on VDD, 1.79% on VSS), drc, goals (outline 60,466 um2, 1.600) and the
+  function checks. Power was 112.3 mW. It misses slack (setup -87.2 ps at SS, hold
+  -88.5 ps at SS and -80.0 ps at FF), clocks (port-register skew and clock slew) and
+  electrical (845 slew misses at SS), each standing in `signoff/pending` with its figure.
+  The cause of most timing misses was 133 ps of routed register skew on `clk`
+  (`runs/clock_tree.rst`).
+- Closure work since base-7, not yet routed: the channel SRAM inputs come from port
+  registers beside each stack (11edf0a, for base-7's worst setup path); the flow balances
+  the clock tree after it is built and restitches the scan chains by leaf buffer; repair
+  aims 30% under the slew limit; the post-route ECO no longer extracts in the router's
+  session, which caused base-7's 1.56 million markers (`runs/route_base7.rst`). Run base-8
+  takes these to global route (figures below and in `runs/clock_tree.rst`).
 - Own checks: `make own-checks FLOW_VARIANT=noeco` on the base-7 database passed every
   check (floorplan and scan, Vt share, spares, scan shift through all eight chains, the
   four-state reset check on the synthesized netlist, the final netlist and the RTL, and
   the equivalence of the rewritten RTL).
-- Open: the timing ECO on the routed database, the B1 ECO on the base-7 A0 (it stops with
-  signal 11 in the incremental global route there, and passed on base-4 with five corner
-  spacing misses against held wires, `doc/respin.rst`), and a recorded sign-off run of
-  base-7.
-- Known weak: the mutants check passes at 27 of 30 against a bar of 26.
+- B1: the ECO now routes on the base-7 A0 (the held-wire reader had taken DEF's `TAPER`
+  word for a layer). Router 30 to 0 violations in 50 s, no antenna violation, base-layer
+  XOR clean on 17 layers, frozen and routing checks pass, and B1 carries A0's slack, clocks
+  and electrical misses (`runs/b1_trial_base7.rst`).
+- Open: routing of base-8 and its whole sign-off; the timing ECO has not been proved by a
+  full route (its detailed route on base-7 had 11,955 violations at 30% of the first pass
+  and 44 GB of memory when it was stopped to protect another run); detailed routing takes
+  2 h 43 min and 44.6 GB (`runs/machine_time.rst`), so one `make signoff` takes about
+  7 hours against the 6-hour aim.
+- Known weak: three mutants survive that change nothing at the ports (a channel macro
+  enabled without use, a lane group's clock gate held open, a totals read without use). The
+  bench may not look inside the design, so only the sign-off's own analyses could settle
+  them.
 
 ### RTL freeze
 

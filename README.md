@@ -70,8 +70,8 @@ The design is **not signed off**. What stands, from the commit that carries this
   aims 30% under the slew limit; the post-route ECO no longer extracts in the router's
   session, which caused base-7's 1.56 million markers (`runs/route_base7.rst`). Run base-8
   takes these to global route (figures below and in `runs/clock_tree.rst`).
-- Own checks: `make own-checks FLOW_VARIANT=noeco` on the base-7 database passed every
-  check (floorplan and scan, Vt share, spares, scan shift through all eight chains, the
+- Own checks: `make own-checks FLOW_VARIANT=noeco` (scripts of 02b914c) on the base-7
+  database passed every check (floorplan and scan, Vt share, spares, scan shift through all eight chains, the
   four-state reset check on the synthesized netlist, the final netlist and the RTL, and
   the equivalence of the rewritten RTL).
 - B1: the ECO now routes on the base-7 A0 (the held-wire reader had taken DEF's `TAPER`

@@ -118,6 +118,7 @@ utl::info FLW 933 "Hung $hung SRAM clock pins on the register tree."
 
 # Each SRAM buffer loads the tree net it taps, which slowed the sinks behind
 # it by up to 20 ps on run base-8, so the tree is balanced once more.
+estimate_parasitics -placement
 balance_clock clk clk $pad_master sram {} $after_edit
 
 source $::env(FLOW_DIR)/scan_restitch.tcl

@@ -211,3 +211,14 @@ committed state.
      - --
      - --
      - ``clock_tree.rst``
+   * - base-8b
+     - 11edf0a, flow a3855aa (tree step and global route of base-8 again), 12 threads
+     - global route
+     - -25.6
+     - -177.8
+     - -9.2 (SS), -38.0 (FF)
+     - 0
+     - --
+     - --
+     - ``clock_tree.rst``
+

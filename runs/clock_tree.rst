@@ -153,3 +153,13 @@ under gate 1, whose subtree spans the die. The second balancing after the SRAMs,
 step of the tree, was not in this run. Cloning each lane-group gate per region, so that no
 gated subtree spans the die, is the change that would attack the rest.
 
+Run base-8b reran the tree step and global route of base-8 on its placement with the flow of
+a3855aa, that is with the second balancing, but before 6920d87 (its first pass used the
+estimate from before the SRAM buffers). Tree estimate: ``clk`` 463.7-486.4 ps after the
+second balancing. Global route (its own session): ``clk`` 425.2-521.4 ps (96.2; 1st to 99th
+percentile 428.6-481.1), ungated 59.1, gate 1 94.5 with a tail to 521 ps, ``pclk`` 58.9,
+worst clock slew 74.3 ps. Setup at global route -25.6 ps (worst into a channel port register,
+``chan_a_wdata[6]``), hold -9.2 ps at SS and -38.0 ps at FF. The second balancing narrowed
+the bulk but not the tail under gate 1, which is where the tree's estimate and global-route
+parasitics disagree most.
+

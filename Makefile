@@ -52,11 +52,12 @@ ci: model-test
 
 # FULL SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the sign-off command and
-# the own checks, then revision B1 on the A0 database. Each runs to the end,
-# and the target fails if any failed.
+# the own checks, then revision B1 on the A0 database and its views. Each
+# runs to the end, and the target fails if any failed.
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ulva_fec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	$(MAKE) --no-print-directory b1-views || status=1; \
 	exit $$status

@@ -199,8 +199,8 @@ build.
        for the router; ``b1-eco`` with report and GDS in 12.5 minutes and 5.2 GB
    * - final report
      - routed A0 and B1
-     - the same figures in both (slow setup -74.8 ps, fast hold -91.1 ps, hold TNS
-       -16,365 ps), which are A0's own misses
+     - A0's own misses in both (slow setup -74.8 ps, fast hold -91.2 ps in A0 and -91.1 ps in
+       B1, hold TNS -16,365 ps)
    * - ECO endpoints, extracted, propagated clocks, flow SDC
      - B1
      - flag D hold +16.7 ps (fast). ``prdata[9]`` hold +43.4 ps. ``in_ready_q`` hold +45.4 ps,
@@ -235,6 +235,6 @@ Open items
   both databases around the touched nets), but nothing in the script prevents them, so every
   new A0 needs those checks.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
-  the trial B1.
+  the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO is written for the A0 netlist of commit 6f64de8. A new A0 synthesis must be tried
   again, since the script stops where the clear term or the read gate differ.

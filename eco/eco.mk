@@ -58,7 +58,6 @@ b1-views:
 	done
 	cp $(B1_RESULTS)/6_final.gds $(B1_VIEWS)/ulva_fec.gds
 	cp $(B1_RESULTS)/6_final.v $(B1_VIEWS)/ulva_fec.v
-	cp $(B1_RESULTS)/6_final.spef $(B1_VIEWS)/ulva_fec.spef
 	cp constraints/func.sdc constraints/shift.sdc $(B1_VIEWS)/
 
 # B1 SIGN-OFF

@@ -127,7 +127,6 @@ views: final
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/ulva_fec.gds
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/ulva_fec.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/ulva_fec.spef
 	cp constraints/func.sdc constraints/shift.sdc $(FLOW_VIEWS)/
 
 # CLOCK SPREAD

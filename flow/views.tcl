@@ -6,7 +6,18 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# PARASITICS
+# The kit has one set of extraction rules, so the SPEF of every corner comes
+# from the same rules and differs only in its name. The technology LEF gives
+# the cuts no resistance, so they take the platform's RC settings.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/ulva_fec_$corner.spef
+read_spef $views/ulva_fec_$corner.spef
 
 # CONSTRAINTS
 # The top's own cells drive the ports, so the model is written without the

@@ -139,3 +139,7 @@ Not run
 -------
 The timing ECO did not finish, and B1 did not build, on this database. The sign-off run
 was not recorded into ``runs/signoff.csv``, because its DRC alone took over an hour.
+
+Later, B1 built on this database once the held-wire reader was fixed (recorded in the B1
+trial on base-7), and a whole sign-off of it was recorded (recorded in the sign-off of
+base-7).

@@ -274,22 +274,39 @@ set converged_n [output_net [register u_apb.u_done_event.done_converged]]
 set apb_reset [[[register u_apb.prst_prev] findITerm D] getNet]
 set write_data [buffered_port {pwdata[9]}]
 
-# The STATUS write decode is taken from the clear term of block_done (bit 8),
-# the AND of pwdata[8], the STATUS address and the write access.
+# The STATUS write decode is taken from the clear term of block_done (bit 8).
+# Synthesis gave it either as an AND3 of pwdata[8], the STATUS address and
+# the write access, or as an OR3 of the three inverted.
+proc data_bit_polarity {net} {
+  if {[port_behind $net] eq {pwdata[8]}} { return high }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]] &&
+      [port_behind [[[$driver getInst] findITerm A] getNet]] eq {pwdata[8]}} {
+    return low
+  }
+  return ""
+}
+
 set clear_gate ""
+set decode ""
 foreach inst [fanin [[register u_apb.block_done] findITerm D] 6] {
-  if {[is_buffer $inst]} continue
+  set master [[$inst getMaster] getName]
   foreach input [inputs $inst] {
-    if {[port_behind [$input getNet]] eq {pwdata[8]}} { set clear_gate $inst }
+    set polarity [data_bit_polarity [$input getNet]]
+    if {($polarity eq "high" && [string match AND3* $master]) ||
+        ($polarity eq "low" && [string match OR3* $master])} {
+      set clear_gate $inst
+      set decode $polarity
+    }
   }
 }
-if {$clear_gate eq "" || ![string match AND3* [[$clear_gate getMaster] getName]]} {
-  utl::error FLW 977 "The clear term of u_apb.block_done is not an AND3 with pwdata\[8\], as in the A0 netlist."
+if {$clear_gate eq ""} {
+  utl::error FLW 977 "The clear term of u_apb.block_done is neither an AND3 with pwdata\[8\] nor an OR3 with its inverse."
 }
 set status_select ""
 set status_write ""
 foreach input [inputs $clear_gate] {
-  if {[port_behind [$input getNet]] eq {pwdata[8]}} continue
+  if {[data_bit_polarity [$input getNet]] ne ""} continue
   set sources [support $input]
   if {{pwdata[8]} in $sources} {
     utl::error FLW 978 "A write decode input of [$clear_gate getName] depends on pwdata\[8\]."
@@ -303,6 +320,7 @@ foreach input [inputs $clear_gate] {
 if {$status_select eq "" || $status_write eq ""} {
   utl::error FLW 979 "The STATUS select and write access are not found at [$clear_gate getName]."
 }
+utl::info FLW 987 "STATUS decode from [$clear_gate getName], active $decode."
 
 # STATUS bit 9 is read through the AOI21 in front of prdata[9]. Its B input
 # is the inverted read enable, and A1 AND A2 is the inverted value of bit 9.
@@ -353,11 +371,18 @@ gate NOR2x1 $place [list A $event_n B $set_n Y $flag_set]
 
 # HOLD TERM
 # The flag holds unless STATUS is written with bit 9 set.
-set write_access_n [new_net b1_status_write_n]
 set write_access [new_net b1_status_write]
 set flag_hold [new_net b1_no_convergence_hold]
-gate NAND2x1 $place [list A $status_select B $status_write Y $write_access_n]
-gate INVx2 $place [list A $write_access_n Y $write_access]
+if {$decode eq "high"} {
+  set write_access_n [new_net b1_status_write_n]
+  gate NAND2x1 $place [list A $status_select B $status_write Y $write_access_n]
+  gate INVx2 $place [list A $write_access_n Y $write_access]
+  set read_select $status_select
+} else {
+  set read_select [new_net b1_status_select]
+  gate NOR2x1 $place [list A $status_select B $status_write Y $write_access]
+  gate INVx2 $place [list A $status_select Y $read_select]
+}
 gate AOI21x1 $place [list A1 $write_access A2 $write_data B $flag_n Y $flag_hold]
 
 # NEXT STATE
@@ -376,7 +401,7 @@ set flag [new_net b1_no_convergence_flag]
 set read_term_new [new_net b1_read_bit9_term]
 gate INVx2 $place [list A $read_term Y $read_term_n]
 gate INVx2 $place [list A $flag_n Y $flag]
-gate AOI21x1 $place [list A1 $status_select A2 $flag B $read_term_n Y $read_term_new]
+gate AOI21x1 $place [list A1 $read_select A2 $flag B $read_term_n Y $read_term_new]
 connect_pin [$read_gate findITerm A2] $read_term_new
 
 utl::info FLW 982 [format "Flag register %s at (%.2f, %.2f) um." [$flag_flop getName] \

@@ -24,7 +24,8 @@ b1-rtl: $(B1_RTL)
 # B1 FLOW VARIANT
 # The patched RTL is synthesized for the equivalence check only. The layout
 # is the A0 routed database with the ECO applied, never a new placement.
-A0_RESULTS := $(FLOW_WORK)/results/asap7/ulva_fec/base
+A0_VARIANT ?= $(FLOW_VARIANT)
+A0_RESULTS := $(FLOW_WORK)/results/asap7/ulva_fec/$(A0_VARIANT)
 B1_RESULTS := $(FLOW_WORK)/results/asap7/ulva_fec/b1
 
 B1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -62,7 +63,7 @@ b1-views:
 
 # B1 SIGN-OFF
 b1-signoff: b1
-	signoff run $(B1_SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ulva_fec_b1
+	signoff run $(B1_SIGNOFF_CONFIG) -D a0=$(A0_VARIANT) -j $(JOBS) --out build/signoff/ulva_fec_b1
 	$(MAKE) check-base-xor
 
 # KLayout's Python module comes with $PYTHON_EXE.

@@ -163,3 +163,101 @@ worst clock slew 74.3 ps. Setup at global route -25.6 ps (worst into a channel p
 the bulk but not the tail under gate 1, which is where the tree's estimate and global-route
 parasitics disagree most.
 
+
+Trial: lane-group gates cloned by region
+----------------------------------------
+
+The tail of base-8b sat under gate 1, whose 776 flops spread over the whole die from one
+gate at the south edge (146.1, 40.0 um, flops from x 29 to 279 um and y 32 to 168 um). We
+cloned each of the four gates once for every region of a 4 x 2 grid that held its flops,
+placed each clone at the centroid of its flops and gave it the gate's CLK, ENA and SE nets,
+so that no gated subtree left its region. The trial (variant ``clone``, script not kept) ran
+the tree step and global route of the present flow on base-8's placement::
+
+    [INFO FLW-0980] Cloned 4 lane-group clock gates into 26 more by region (4 x 2).
+    [INFO FLW-0970] Clock clk before balancing: sinks from 347.2 to 450.1 ps.
+    [INFO FLW-0971] Clock clk pass 6: 29 branches padded, 125 slowed, 19.5 ps a pad, sinks from 435.3 to 459.1 ps.
+    [INFO FLW-0940] After repair at slow: setup -36.8 ps, hold -10.7 ps.
+    [INFO FLW-0940] After repair at fast: setup 124.8 ps, hold -24.2 ps.
+
+=======================  ===============  ===============
+sinks, global route      base-8b          clones
+=======================  ===============  ===============
+``clk`` registers        425-521 (96.2)   385-491 (106.6)
+ungated                  425-484 (59.1)   385-444 (59.2)
+gate 1                   427-521 (94.5)   411-486 (74.7)
+gate 3                   429-471 (41.8)   414-491 (77.1)
+``pclk`` registers       290-349 (58.9)   278-377 (98.6)
+sinks over 60 ps slew    1                84
+worst clock slew         74.3 ps          224.0 ps
+=======================  ===============  ===============
+
+(ps, min-max, SS, each read in a session of its own.) The tree's estimate looked as good as
+before (``clk`` 23.8 ps), but global route was worse. A clone holds 24 to 214 flops, which
+lie far apart inside its region, so its leaves spanned up to 87 um. The balancing then
+slowed those leaves to BUFx8 and BUFx10, and their slew reached 224 ps on global-route
+parasitics against 44 ps on the estimate. Across all sinks, global route read 24 ps earlier
+than the estimate (median) with a spread of 23 ps between the 5th and 95th percentile, and
+leaves that span more than 60 um read up to 47 ps later than estimated. Of the 12,549
+sinks, 9,914 hang on leaves that the balancing had slowed to BUFx8. ``pclk`` was not
+changed by the trial and still moved from 58.9 to 98.6 ps, so global route alone shifts
+arrivals by tens of picoseconds from one run to the next.
+
+The clones are dropped. What the trial shows for the next attempt: the balancing must not
+slow a leaf with a long span, and it has to work from parasitics that follow the router,
+since the tree's estimate misses by more than the budget.
+
+
+Trial: no slowing of long leaves, leaves at most 40 um across
+-------------------------------------------------------------
+
+The clone trial pointed at leaves that span 60 to 90 um and are then slowed to BUFx8. The
+next trial (variant ``span``) kept the balancing from slowing any buffer whose net spans more
+than 40 um (sum of x and y extent of its pins), and asked the tree for leaves at most 40 um
+across (``-sink_clustering_max_diameter 40``). It ran the tree step on base-8's placement.
+The balancing did not converge::
+
+    [INFO FLW-0970] Clock clk before balancing: sinks from 364.2 to 475.8 ps.
+    [INFO FLW-0971] Clock clk pass 4: 0 branches padded, 23 slowed, 27.7 ps a pad, sinks from 358.2 to 454.2 ps.
+    [INFO FLW-0971] Clock clk pass 5: 234 branches padded, 129 slowed, 27.0 ps a pad, sinks from 412.9 to 505.3 ps.
+    [INFO FLW-0971] Clock clk pass 6: 434 branches padded, 2 slowed, 19.0 ps a pad, sinks from 457.8 to 558.9 ps.
+    [INFO FLW-0972] Clock clk: 1197 pad buffers.
+    [INFO FLW-0970] Clock pclk before balancing: sinks from 231.7 to 343.0 ps.
+    [INFO FLW-0971] Clock pclk pass 6: 29 branches padded, 0 slowed, 27.0 ps a pad, sinks from 320.8 to 435.1 ps.
+    [INFO FLW-0971] Clock clk pass 6: 422 branches padded, 0 slowed, 17.7 ps a pad, sinks from 585.8 to 702.3 ps.
+    [INFO FLW-0972] Clock clk: 1443 pad buffers.
+
+(4_1_cts log of variant ``span``; the last two lines are the second balancing after the
+SRAMs.) With the smaller leaves the tree started 112 ps wide instead of about 100 ps. The
+branch passes narrowed it to 96 ps; the leaf passes then moved the earliest and the latest
+sink up together, by about 50 ps a pass, so that 1,197 pads bought nothing and the second
+balancing ended 116.5 ps wide at 586 to 702 ps, over the 500 ps insertion budget. With slowing
+barred on most leaves, the leaf passes could only pad, and a pad of 18 to 27 ps is coarser
+than the spread it is meant to trim inside a leaf group. The log shows that the latest sinks
+moved as much as the earliest; why a pad on an early leaf delays the latest one was not
+found (the pass measures arrivals again after each pass on the tree's estimate). The trial
+was not taken to global route, and both changes are dropped.
+
+Routed result of base-9
+-----------------------
+
+Run base-9 is the database of base-8b (second balancing) taken through detailed route and
+finish without the timing ECO. Clock report of the finished database (6_final, extracted
+parasitics, each corner in its own session)::
+
+    clock  sinks  kind  early_min  early_max  late_min  late_max  skew  (slow, extracted, ps)
+    pclk     251  flop      249.3      302.9     287.4     344.5   57.1
+    clk    12288  flop      374.7      468.1     431.7     541.9  110.2
+    clk       10  sram      327.3      375.6     373.7     431.2   57.5
+
+=======================  ===============  ===============
+routed, SS               base-7           base-9
+=======================  ===============  ===============
+``clk`` register skew    132.7            110.2
+``pclk`` register skew   143.6            57.1
+``clk`` latest sink      481              541.9
+=======================  ===============  ===============
+
+(base-7 from its record of the routed tree.) ``pclk`` met the budget's shape but not its 50 ps;
+``clk`` narrowed by 22.5 ps and is still more than twice the 50 ps budget, and its latest
+sink is over the 500 ps insertion budget.

@@ -3,6 +3,10 @@ design = "eco/design_b1.json"
 # The A0 database with the ECO, so the same time-outs as A0.
 patience = 4
 
+# The flow variant of the A0 database: -D a0=base9 for another.
+[vars]
+a0 = "base"
+
 [files]
 synth = "build/flow/results/asap7/ulva_fec/b1/1_2_yosys.v"
 odb = "build/flow/results/asap7/ulva_fec/b1/6_final.odb"
@@ -12,7 +16,7 @@ gds = "build/flow/results/asap7/ulva_fec/b1/6_final.gds"
 # B1 is the routed A0 database with spare cells rewired in M1 and above. No
 # cell is added or moved, and the clock tree is the A0 tree.
 [frozen]
-start = "build/flow/results/asap7/ulva_fec/base/6_final.odb"
+start = "build/flow/results/asap7/ulva_fec/$a0/6_final.odb"
 keep = ["logic", "placement", "base_layers", "pins", "outline", "clock_tree"]
 except = ["spare_*", "u_apb.prdata[9]", "u_writer.in_ready_q", "u_writer.in_take_q"]
 reason = "the B1 ECO: a pclk spare flop holds the no-convergence flag and prdata[9] reads it; the swapped lead ties change the next state of in_ready_q and in_take_q"

@@ -418,133 +418,9 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # HELD NETS
-# A plain detailed_route works over the whole block: it took 45 GB and an
-# hour and a half for A0, and on the ECO database it held 29 GB a tenth of the
-# way into its first pass. Every net but the touched ones is held instead. It
-# is made special and its wires are detached, and where it lies within 5 um of
-# a touched net's guides its shapes are copied into special wires for the
-# router to keep clear of. Its guides go, because the router rejects guides of
-# special nets.
-set zone_step [ord::microns_to_dbu 1.0]
-set margin [ord::microns_to_dbu 5.0]
-array set zone {}
-foreach net $touched {
-  foreach guide [$net getGuides] {
-    set rect [$guide getBox]
-    for {set cx [expr {([$rect xMin] - $margin) / $zone_step}]} {$cx <= ([$rect xMax] + $margin) / $zone_step} {incr cx} {
-      for {set cy [expr {([$rect yMin] - $margin) / $zone_step}]} {$cy <= ([$rect yMax] + $margin) / $zone_step} {incr cy} {
-        set zone($cx,$cy) 1
-      }
-    }
-  }
-}
-
-proc in_zone {x0 y0 x1 y1} {
-  global zone zone_step
-  for {set cx [expr {$x0 / $zone_step}]} {$cx <= $x1 / $zone_step} {incr cx} {
-    for {set cy [expr {$y0 / $zone_step}]} {$cy <= $y1 / $zone_step} {incr cy} {
-      if {[info exists zone($cx,$cy)]} { return 1 }
-    }
-  }
-  return 0
-}
-
-# The router's patches (RECT in DEF) sit at line ends, and dbWirePathItr
-# skips them, so copies without them would let new wires come too close to
-# the real metal. odb's Tcl interface has no other way to the patch
-# rectangles (dbWireDecoder::getRect is not wrapped), so they are read from a
-# DEF of the block.
-set def_file $::env(OBJECTS_DIR)/6_0_eco_a0.def
-write_def $def_file
-set tech [ord::get_db_tech]
-set patches {}
-set stream [open $def_file]
-set in_nets 0
-set name ""
-
-# A segment of a net with a non-default rule that keeps the default width
-# carries TAPER after its layer, as on the clock trunk nets. The layer was
-# once read as TAPER, and the copy with no layer stopped the ECO with signal
-# 11, so every patch must give a known layer and no RECT may be left unread.
-set patch_format {^\s*(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) (\S+)(?: TAPER| TAPERRULE \S+)?(?: STYLE \d+)? \( (-?\d+) (-?\d+)(?: -?\d+)? \)(?: MASK \d+)? RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)}
-while {[gets $stream line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match {NETS *} $line]
-    continue
-  }
-  if {[string match {END NETS*} $line]} break
-  if {[regexp {^\s*- (\S+)} $line -> name]} continue
-  if {![string match {* RECT *} $line]} continue
-  if {![regexp $patch_format $line -> layer_name x y dx0 dy0 dx1 dy1]} {
-    utl::error FLW 985 "Patch of $name not read: [string trim $line]"
-  }
-  set layer [$tech findLayer $layer_name]
-  if {$layer eq "NULL"} {
-    utl::error FLW 986 "Patch of $name on unknown layer $layer_name: [string trim $line]"
-  }
-  dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
-}
-close $stream
-file delete $def_file
-
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-
-proc wire_shapes {wire} {
-  global paths path path_shape
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-set held {}
-set detached {}
-set copied 0
-set patched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || $net in $touched} continue
-  lappend held $net
-  $net setSpecial
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set shapes [wire_shapes $wire]
-  foreach patch [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}] {
-    lappend shapes [list wire {*}$patch]
-    incr patched
-  }
-  $wire detach
-  lappend detached $wire $net
-
-  set near 0
-  foreach shape $shapes {
-    if {[in_zone {*}[lrange $shape end-3 end]]} { set near 1; break }
-  }
-  if {!$near} continue
-  incr copied
-  set copy [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      odb::dbSBox_create $copy {*}[lrange $shape 1 3] NONE
-    } else {
-      odb::dbSBox_create $copy {*}[lrange $shape 1 5] NONE
-    }
-  }
-}
-utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, with $patched patches."
+# Only the touched nets are routed; every other net is held as it is
+# (flow/held_route.tcl).
+source $::env(FLOW_DIR)/held_route.tcl
 
 # The router's own pin access crashed while it wrote the access points of
 # held nets back (signal 11 in setAccessPoint), so the A0 access points are
@@ -560,14 +436,7 @@ utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near
 # released after the first.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 -no_pin_access]
 append_env_var route_args OR_SEED -or_seed 1
-detailed_route {*}$route_args
-
-# The copies go, and the held nets get their own wires back unchanged.
-foreach net $held {
-  foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
-  $net clearSpecial
-}
-foreach {wire net} $detached { $wire attach $net }
+held_route::route $touched $::env(OBJECTS_DIR)/6_0_eco_a0.def $route_args
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

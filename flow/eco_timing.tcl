@@ -124,9 +124,20 @@ global_route -end_incremental
 restore_clock_rules $lifted
 
 # ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Only the touched nets are routed, every other net is held as it is
+# (flow/held_route.tcl). A plain detailed_route of the ECO on base-7 held
+# 44 GB with 11,955 violations at 30% of its first pass and was stopped.
+# Pin access is computed while every net is still a signal net, so that new
+# and resized cells have access points; the router then uses them as they
+# are, since its own pin access crashed on held nets in the B1 ECO.
+source $::env(FLOW_DIR)/held_route.tcl
+pin_access
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -no_pin_access]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
+held_route::route [dict values $touched] $::env(OBJECTS_DIR)/5_4_eco_routed.def $route_args
+if {![design_is_routed]} {
+  utl::error FLW 953 "The timing ECO left unrouted nets."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

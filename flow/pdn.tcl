@@ -35,7 +35,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.928
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 and M2 rails lie on each other along every row. Joined at pdngen's
+# least cut pitch they took 4.37 million V1 cuts, and the detailed router
+# held 33.1 GB at 60% of its first pass on base-9. A cut every 0.54 um gave
+# 0.47 million cuts, the same violations and 20.7 GB at the same point (probe
+# of iteration 0 on the global route of base-9, runs record of machine time).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 

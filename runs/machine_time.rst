@@ -35,8 +35,31 @@ Detailed routing of base-7 began at 3.8 GB and grew to 39 GB within its first it
 (49,711 violations left), peaking at 44.6 GB in the second. A trial on the same global route
 with ``MALLOC_ARENA_MAX=2`` read 13,492 MB at the first progress line of the first iteration,
 against 13,515 MB without it, so the growth is not the allocator's arenas; the trial was
-stopped there. The cause is not found. Sign-off cannot run beside this detailed route without
-swapping.
+stopped there. Sign-off cannot run beside this detailed route without swapping.
+
+Run base-9 routed in 3 h 12 min (elapsed, 8 threads, beside a sign-off run for part of it)
+with a peak of 44.9 GB; iteration 0 took 53 min, iteration 1 67 min, iteration 2 44 min and
+iteration 3 19 min (46,972, 7,253, 5,131 and 148 violations left). Its router log counted
+4,373,621 V1 shapes and 2,199,548 M1 shapes against at most 120,000 on any other layer: the
+M1 and M2 rails, which lie on each other along every row, were joined by a V1 cut at the
+least pitch all along. A probe read the global route of base-9, rebuilt the grid with a V1
+cut every 0.54 um on the rails (467,882 V1 shapes) and ran the first iteration at 8 threads:
+
+=========================  ==============  ==============
+first iteration            base-9          probe, V1 0.54
+=========================  ==============  ==============
+memory at 10%              13,603 MB       7,887 MB
+memory at 30%              29,977 MB       17,448 MB
+memory at 60%              33,113 MB       20,746 MB
+violations at 60%          20,784          20,784
+=========================  ==============  ==============
+
+(probe stopped at 60% to free memory for other runs; elapsed times are not comparable, since
+the probe shared the machine.) The rail vias were the cause of about 12 GB. The grid now puts
+a V1 cut every 0.54 um on the rails (``flow/pdn.tcl``), which takes effect from the next
+floorplan; its effect on IR drop is measured by the next sign-off. The run time of detailed
+routing is not explained by the rail vias: the probe reached each point at about the same
+time.
 
 Continuous integration
 ----------------------

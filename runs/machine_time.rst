@@ -37,7 +37,7 @@ with ``MALLOC_ARENA_MAX=2`` read 13,492 MB at the first progress line of the fir
 against 13,515 MB without it, so the growth is not the allocator's arenas; the trial was
 stopped there. Sign-off cannot run beside this detailed route without swapping.
 
-Run base-9 routed in 3 h 12 min (elapsed, 8 threads, beside a sign-off run for part of it)
+Run base-9 routed in 3 h 12 min (elapsed, 8 threads; detailed routing 3 h 5 min of it)
 with a peak of 44.9 GB; iteration 0 took 53 min, iteration 1 67 min, iteration 2 44 min and
 iteration 3 19 min (46,972, 7,253, 5,131 and 148 violations left). Its router log counted
 4,373,621 V1 shapes and 2,199,548 M1 shapes against at most 120,000 on any other layer: the

@@ -57,11 +57,16 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/port_clocks.tcl
 
 # With extracted parasitics the setup repair can resize but not rebuffer
-# (RSZ-0075), so long wires are buffered here, as slew misses against 60% of
-# the limit. The worst path of base-4 ended on two wires with 235 and 270 ps
-# of slew and 157 ps of wire delay. In a trial on base-4 this took setup from
-# -53.7 to -14.3 ps before routing.
-set ::env(SLEW_MARGIN) 40
+# (RSZ-0075), so long wires are buffered here, as slew misses against a
+# margin under the limit. The worst path of base-4 ended on two wires with
+# 235 and 270 ps of slew and 157 ps of wire delay; in a trial on base-4, 40%
+# under the limit took setup from -53.7 to -14.3 ps before routing. On
+# base-9, whose sign-off found 2 slew misses and 33 hold misses, 40% under
+# the limit and 20 ps of hold margin touched 4,742 nets, and the route of
+# those nets held 39 GB a tenth of the way into its first pass. The margins
+# are 10% and 5 ps, so that the ECO stays small.
+set ::env(SLEW_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_design_helper
 
 # Hold repair is bounded by its buffer count. With extracted parasitics it

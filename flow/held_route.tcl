@@ -6,9 +6,9 @@
 # A plain detailed_route works over the whole block: it took 45 GB and an
 # hour and a half for A0, and on the B1 ECO database it held 29 GB a tenth of
 # the way into its first pass. Every net but the touched ones is held instead.
-# It is made special and its wires are detached, and where it lies within 5 um
-# of a touched net's guides its shapes are copied into special wires for the
-# router to keep clear of. Its guides go, because the router rejects guides of
+# It is made special and its wires are detached, and those of its shapes that
+# lie within 5 um of a touched net's guides are copied into special wires for
+# the router to keep clear of. Its guides go, because the router rejects guides of
 # special nets. After the route the copies go, and the held nets get their own
 # wires back unchanged.
 
@@ -128,6 +128,7 @@ proc held_route::route {touched def_file route_args} {
   set held {}
   set detached {}
   set copied 0
+  set copied_shapes 0
   set patched 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || $net in $touched} continue
@@ -144,14 +145,18 @@ proc held_route::route {touched def_file route_args} {
     $wire detach
     lappend detached $wire $net
 
-    set near 0
+    # Only the shapes within 5 um of a touched net's guides are copied: the
+    # router cannot come nearer to the others. Copying every shape of each
+    # net near a touched net held 35 GB a tenth of the way into the route of
+    # the timing ECO on base-9.
+    set copy "NULL"
     foreach shape $shapes {
-      if {[in_zone {*}[lrange $shape end-3 end]]} { set near 1; break }
-    }
-    if {!$near} continue
-    incr copied
-    set copy [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
+      if {![in_zone {*}[lrange $shape end-3 end]]} continue
+      if {$copy eq "NULL"} {
+        set copy [odb::dbSWire_create $net ROUTED]
+        incr copied
+      }
+      incr copied_shapes
       if {[lindex $shape 0] eq "via"} {
         odb::dbSBox_create $copy {*}[lrange $shape 1 3] NONE
       } else {
@@ -159,7 +164,7 @@ proc held_route::route {touched def_file route_args} {
       }
     }
   }
-  utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, with $patched patches."
+  utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, $copied_shapes shapes copied, with $patched patches."
 
   detailed_route {*}$route_args
 

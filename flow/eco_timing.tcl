@@ -136,6 +136,23 @@ restore_clock_rules $lifted
 # and resized cells have access points; the router then uses them as they
 # are, since its own pin access crashed on held nets in the B1 ECO.
 source $::env(FLOW_DIR)/held_route.tcl
+
+# GRID
+# A database whose floorplan came before cb4b23c joins the M1 and M2 rails
+# by a V1 cut at the least pitch all along (4.37 million cuts on base-9),
+# which cost its detailed route about 12 GB. The grid is built again from
+# flow/pdn_grid.tcl, which cuts every 0.54 um and is otherwise the same, and
+# every supply pin is checked against it (flow/check_grid.tcl). Fewer cuts
+# take metal away, but the new cuts need not sit where old ones were, so
+# sign-off's routing check and DRC judge the result.
+pdngen -ripup
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+source $::env(FLOW_DIR)/pdn_grid.tcl
+pdngen
+global_connect
+source $::env(FLOW_DIR)/check_grid.tcl
+
 pin_access
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -no_pin_access]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }

@@ -8,7 +8,7 @@ B1_RTL := $(patsubst rtl/%,$(B1_RTL_DIR)/%,$(B1_SOURCES))
 B1_DESIGN := $(CURDIR)/eco/design_b1.json
 B1_SIGNOFF_CONFIG := signoff/ulva_fec_b1.toml
 
-.PHONY: b1-rtl b1-synth b1-eco b1 b1-views b1-signoff check-base-xor
+.PHONY: b1-rtl b1-synth b1-eco b1 b1-views b1-ready-paths b1-signoff check-base-xor
 
 $(B1_RTL_DIR)/.patched: eco/b1.patch $(B1_SOURCES)
 	rm -rf $(B1_RTL_DIR)
@@ -60,6 +60,15 @@ b1-views:
 	cp $(B1_RESULTS)/6_final.gds $(B1_VIEWS)/ulva_fec.gds
 	cp $(B1_RESULTS)/6_final.v $(B1_VIEWS)/ulva_fec.v
 	cp constraints/func.sdc constraints/shift.sdc $(B1_VIEWS)/
+
+# B1 IN_READY PATH
+# Slack of the paths through the in_ready register at SS and FF, one corner a
+# session, on the SPEF of the B1 views.
+b1-ready-paths:
+	for corner in slow fast; do \
+	  $(B1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b1_ready_paths.tcl REPORT_CORNER=$$corner VIEWS_DIR=$(B1_VIEWS) \
+	    RUN_LOG_NAME_STEM=7_ready_paths_$$corner || exit 1; \
+	done
 
 # B1 SIGN-OFF
 b1-signoff: b1

@@ -39,6 +39,12 @@ slack_line "in_ready_q to in_ready, setup" [find_timing_paths -from $register -t
 slack_line "in_ready_q to in_ready, hold" [find_timing_paths -from $register -to [get_ports in_ready] -path_delay min]
 slack_line "worst to in_ready, setup" [find_timing_paths -to [get_ports in_ready] -path_delay max]
 slack_line "worst to in_ready, hold" [find_timing_paths -to [get_ports in_ready] -path_delay min]
+set counter [get_cells -quiet {u_writer.head_remaining*}]
+if {![llength $counter]} {
+  utl::error FLW 993 "No beat counter registers u_writer.head_remaining."
+}
+slack_line "beat counter to in_ready_q, setup" [find_timing_paths -from $counter -to $register -path_delay max]
+slack_line "beat counter to in_ready_q, hold" [find_timing_paths -from $counter -to $register -path_delay min]
 slack_line "worst into in_ready_q, setup" [find_timing_paths -to $register -path_delay max]
 slack_line "worst into in_ready_q, hold" [find_timing_paths -to $register -path_delay min]
 report_checks -to [get_ports in_ready] -path_delay max -format full_clock_expanded -fields {slew cap fanout}

@@ -10,9 +10,10 @@ test pins are on the west edge. The die is 311.04 x 194.40 um and holds ten SRAM
 are routed on M2 to M7, and the supply pins are on M9.
 
 Revision A0 is the base tapeout with spare cells, and B1 is a metal-only change on the A0
-database. Neither revision is signed off yet. The views that exist come from run base-7, which
-was routed and finished to GDS without its post-route timing ECO, and the figures below name the
-run that gave them. What the ports do is specified in the interface specification. This note
+database. Neither revision is signed off yet. The views come from run base-9, the first routed
+database of the RTL with the channel port registers beside each SRAM stack. Base-9 was routed and
+finished to GDS without its post-route timing ECO, and the figures below name the run that gave
+them. What the ports do is specified in the interface specification. This note
 repeats only what the top needs.
 
 Pins
@@ -29,8 +30,9 @@ die from the edge.
 - The 103 west pins are on M4 at a pitch of 0.384 um. They run from the clocks downward and sit
   below the stack of buffer A SRAMs.
 
-The tables give pin centres in the pin file of run base-7, with x measured from the west die edge
-and y from the south die edge. South pins are centred at y = 0.12 um and west pins at x = 0.12 um.
+The tables give pin centres in the pin file of run base-9, which is identical to that of base-7,
+with x measured from the west die edge and y from the south die edge. South pins are centred at
+y = 0.12 um and west pins at x = 0.12 um.
 Inside a bus, bit ``b`` lies at the first bit's position plus 0.864 b um (south) or minus
 0.384 b um (west).
 
@@ -116,12 +118,13 @@ them. ``pclk`` must keep running while blocks are decoded. Each status beat wait
 side has acknowledged the block-done event of the block before (about four ``pclk`` cycles), and
 with ``pclk`` stopped the output port stalls at the second status beat.
 
-Each clock has a tree of BUFx12f buffers under a BUFx24 root. On base-7 the four clock gates of
-the lane groups are sinks of the ``clk`` tree, and the spare flops are leaves of their clock's
-tree. Each
-SRAM clock pin hangs on a separate buffer, tapped from the tree where the SRAM is clocked about
-80 ps ahead of the median register at SS. The block plan (section Clock trees) allows each clock
-at most 500 ps of insertion and 50 ps of routed register skew at SS.
+Each clock has a tree of BUFx12f buffers under a BUFx24 root. ``flow/clock_balance.tcl`` then
+pads early branches with BUFx4f chains and slows some buffers down to BUFx8, once after the tree
+is built and again after the SRAMs are hung. On base-9, as on base-7, the four clock gates of the
+lane groups are sinks of the ``clk`` tree, and the spare flops are leaves of their clock's tree.
+Each SRAM clock pin hangs on a separate buffer, tapped from the tree where the SRAM is clocked
+about 80 ps ahead of the median register at SS. The block plan (section Clock trees) allows each
+clock at most 500 ps of insertion and 50 ps of routed register skew at SS.
 
 Insertion delay from the clock pin, late arrivals at SS:
 
@@ -133,39 +136,34 @@ Insertion delay from the clock pin, late arrivals at SS:
      - ``pclk`` (ps)
      - run
    * - register clock pins, routed
-     - 349 to 481
-     - 200 to 343
-     - base-7
+     - 431.7 to 541.9
+     - 287.4 to 344.5
+     - base-9, clock report
    * - SRAM clock pins, routed
-     - 312 to 353
+     - 373.7 to 431.2
      - no SRAMs
-     - base-7
-   * - mean at the port registers, routed
-     - 350.7
-     - not yet recorded
-     - base-7, sign-off
+     - base-9, clock report
+   * - mean of the register clock pins, routed
+     - 423.9
+     - 282.7
+     - base-9, sign-off
    * - routed register skew
-     - 132.7
-     - 143.6
-     - base-7, sign-off
-   * - register clock pins, global route
-     - 397 to 475
-     - 293 to 353
-     - base-8
-   * - register clock pins, global route
-     - 425.2 to 521.4 (1st to 99th percentile 428.6 to 481.1)
-     - spread of 58.9
-     - base-8b
+     - 110.2
+     - 57.1
+     - base-9, clock report
 
-The clock trees are still being closed. On base-7 both clocks missed the skew budget, and the
-``clk`` port registers spread 67.9 ps around their mean against the 45.5 ps (5% of the period)
-that sign-off allows. Runs base-8 and base-8b carry later RTL and tree changes and reached global
-route only. On base-8b the bulk of the ``clk`` sinks fell within 52.5 ps, but a tail under the
-clock gate of lane group 1 reached 521.4 ps, which is over the 500 ps budget. The insertion will
-change with the next routed run. The top should take it from the clock-tree-path arcs of the
-Liberty models delivered with each database rather than from this table. Insertion at the fast
-corner is not yet recorded for a routed run. There, base-7 had 123.4 ps of register skew on
-``clk`` and 107.7 ps on ``pclk``.
+The clock report is that of the finished database, with each corner in its own session. The mean
+is sign-off's, taken midway between the early and the late arrival of each register.
+
+The clock trees are still being closed. On base-9 both clocks miss the 50 ps skew budget. Of the
+``clk`` registers, 12,239 lie within 437.6 to 484.5 ps, but 49 sinks under four leaves of the
+clock gate of lane group 1 arrive after 490 ps. The latest of them, at 541.9 ps, is over the
+500 ps insertion budget. The ``clk`` port registers meet their own limit. At SS they lie within
+14.9 ps of the mean against the 45.5 ps (5% of the period) that sign-off allows. The insertion
+will change with the next routed run, so the top should take it from the clock-tree-path arcs of
+the Liberty models delivered with each database rather than from this table. At the fast corner
+the register clock pins of base-9 are reached 270.3 to 358.9 ps after the ``clk`` pin (88.6 ps of
+skew) and 183.7 to 230.4 ps after the ``pclk`` pin (46.7 ps).
 
 Resets
 ------
@@ -197,10 +195,12 @@ Port budgets and constraints
 A port budget is the share of the clock period that belongs to the logic outside the block. For
 an input it is the time from the outside register's clock edge to the pin, and for an output it
 is the time the outside needs from the pin to its capturing edge. The minimum is 0 ps throughout.
-The budgets count from the mean clock arrival at the block's port registers (350.7 ps after the
-``clk`` pin at SS on base-7), not from the clock pin. They hold at the top only when the top
-clocks the block's ``clk`` pin early enough for its port registers and their partners outside to
-see the same edge.
+The budgets count from the mean clock arrival of the block's registers, not from the clock pin.
+On base-9 sign-off puts this mean 423.9 ps after the ``clk`` pin at SS, midway between early and
+late arrival. The post-route timing ECO session on base-9 measured the mean late arrival at SS as
+454.2 ps and found none of the 356 port registers far enough from it to move. The budgets hold at
+the top only when the top clocks the block's ``clk`` pin early enough for its port registers and
+their partners outside to see the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -311,10 +311,10 @@ enter both models through their typical view.
   not show at the top.
 - Each model reads the SPEF extracted in its session. The kit has one set of extraction rules,
   so the SPEF files of the two corners differ only in their names. The script gives the cuts the
-  platform's resistances, because the technology LEF gives them none. The base-7 models were
-  written before this and read the flow's single SPEF.
-- In the base-7 models the clock-to-output of ``in_ready`` is 672 ps at the slow corner and
-  412 ps at the fast corner, counted from the ``clk`` pin.
+  platform's resistances, because the technology LEF gives them none.
+- In the base-9 models the clock-to-output of ``in_ready`` is 788.5 ps at the slow corner and
+  481.7 ps at the fast corner (rising output, smallest load of the table), counted from the
+  ``clk`` pin.
 - Sign-off does not compare the models with the layout.
 
 Power grid
@@ -336,8 +336,9 @@ M9         1.6         21.6 um        mesh and supply pins
 
 VDD and VSS straps alternate on each layer, and from M6 upward each layer joins only the next
 one. The supply pins are the 28 M9 straps, 14 of each net, running from y = 2.151 um to
-192.249 um. They stop short of the north and south die edges. In the base-7 LEF the VSS straps
-are centred at x = 7.56 + 21.6 k um and the VDD straps at x = 18.36 + 21.6 k um, for k = 0 to 13.
+192.249 um. They stop short of the north and south die edges. In the LEF of base-9, as in that
+of base-7, the VSS straps are centred at x = 7.56 + 21.6 k um and the VDD straps at
+x = 18.36 + 21.6 k um, for k = 0 to 13.
 The top must connect to all 28, because the block's drop figures below assume each of them is
 held at the supply. The abstract obstructs M1 to M9 over the block, and only the
 layers above M9 are free there. The top cannot run its M8 or M9 straps across the block.
@@ -349,17 +350,17 @@ per 256x64 macro on top of the standard cells' power from the workload run.
 =================  =============  ========================
 figure             value          run
 =================  =============  ========================
-static drop, VDD   1.70%          base-7, sign-off
-static drop, VSS   1.79%          base-7, sign-off
-total power        112.3 mW       base-7, sign-off
+static drop, VDD   1.70%          base-9, sign-off
+static drop, VSS   1.78%          base-9, sign-off
+total power        111.8 mW       base-9, sign-off
 =================  =============  ========================
 
 Sign-off feeds each net at its M9 pins as ideal sources. It takes power at its default corner,
 the typical one, and the percentages are of the typical supply. The drop is counted from
 the M9 pins down. The chip's drop from its supply to those pins adds to it, and the 3% is the
 block's share of the chip's budget. The repository records no budget for the chip as a whole, so
-the share left to the top is not set here. Four copies at the workload's activity draw about
-449 mW at the typical corner.
+the share left to the top is not set here. Four copies at the workload's activity draw four times
+111.8 mW, about 447 mW, at the typical corner.
 
 SRAM supply
 -----------
@@ -373,9 +374,9 @@ stripes to the M6 core straps.
 
 The macros come with a typical Liberty view only (0.7 V, 25 C in the platform's files). Sign-off
 adds the 4 mW and 1.5 mW of the locked limits to each macro's power in that view. In the platform
-the fakeram macros have an abstract but no layout, and the GDS merge of base-7 left both masters
-empty. The memories' layout must therefore come from elsewhere at the top, and the timing, power
-and drop figures that rest on these views are estimates.
+the fakeram macros have an abstract but no layout, and the GDS merge of base-9, like that of
+base-7, leaves both masters empty. The memories' layout must therefore come from elsewhere at the
+top, and the timing, power and drop figures that rest on these views are estimates.
 
 Outline, keep-outs and abutment
 -------------------------------
@@ -385,7 +386,8 @@ and an aspect of 1.59 to 1.61. The core is inset 2.16 um on each side (306.72 x 
 cell lies in that margin. The sides are multiples of 2.16 um, which fits rows, sites and M4
 tracks whole.
 
-``flow/floorplan.tcl`` places the macros by role. The origins below are those of the base-7 DEF:
+``flow/floorplan.tcl`` places the macros by role. The origins below are those of the base-9 DEF,
+which match those of base-7:
 
 =====================================  ====================  ===================  ===========
 instances                              macro                 origins (um)         orientation
@@ -410,18 +412,18 @@ global placement left in the keep-outs, legalizes them and then makes the blocka
 rows keep a 2 um halo around the macros, and the SRAM grid a 1 um halo. None of these reach past
 the core.
 
-The south pins reach the die edge to meet the neighbours' pins. In the base-7 LEF the obstruction
-covers x = 0 to 308.88 um and y = 0 to 194.381 um on all metal layers, which leaves the 2.16 um
+The south pins reach the die edge to meet the neighbours' pins. In the base-9 LEF the obstruction
+covers x = 0 to 308.88 um and y = 0 to 194.291 um on all metal layers, which leaves the 2.16 um
 east margin clear. The repository sets no halo or spacing around the block at the top.
 
 Revision B1
 -----------
 
 B1 rewires spare cells of the A0 database in M1 and above. No cell is added or moved, and the
-clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-7, its
-base-layer XOR against the A0 GDS was clean on 17 layers. The change used one spare group
-(14 gates and one ``pclk`` flop) out of 2,040 free spare gates and 68 free ``pclk`` spare flops.
-The top sees two changes.
+clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-9, its
+base-layer XOR against the A0 GDS of base-9 was clean on 17 layers. The change used one spare
+group (14 gates and one ``pclk`` flop) out of 2,040 free spare gates and 68 free ``pclk`` spare
+flops. The top sees two changes.
 
 LLR port
 ~~~~~~~~
@@ -462,9 +464,9 @@ the revision it is paired with. Three cases need care in B1:
   are there. This is the one case in which it is low inside a block.
 
 The interface specification, section LLR port timing, gives the complete rule. ``in_ready``
-remains a registered output. In B1 on base-7 its worst path to the pin (from the core reset
-synchronizer) has +175.0 ps of setup slack at SS, and the path from its register has +70.7 ps of
-hold slack at FF.
+remains a registered output. In B1 on base-9 its worst path to the pin (from the core reset
+synchronizer) has +125.0 ps of setup slack at SS, and the path from its register has +94.6 ps of
+hold slack at FF (``make b1-ready-paths``).
 
 STATUS bit 9
 ~~~~~~~~~~~~
@@ -496,9 +498,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the A0 database into ``build/flow/views/<variant>/``. The
-base-7 views were written with ``make views -o final FLOW_VARIANT=noeco``. ``make b1-views``
-writes the same set for B1 into ``views/b1`` under the flow's work folder, and no recorded run has
-written them yet. The views are build results and are not kept in the repository. The A0 database
+base-9 views were written with ``make -o final views FLOW_VARIANT=base9``. ``make b1-views``
+writes the same set for B1 into ``build/flow/views/b1``, and the B1 views there were written from
+B1 on base-9. The views are build results and are not kept in the repository. The A0 database
 (``6_final.odb``) and the B1 ECO script (``eco/b1_eco.tcl``) are handed over beside them.
 
 .. list-table::
@@ -511,7 +513,7 @@ written them yet. The views are build results and are not kept in the repository
    * - GDS
      - ``ulva_fec.gds``
      - ``6_final.gds`` of the flow
-     - Base-7 was finished without the timing ECO. There is no metal fill. The SRAM cells are
+     - Base-9 was finished without the timing ECO. There is no metal fill. The SRAM cells are
        empty. DRC ran on a sample of windows.
    * - LEF
      - ``ulva_fec.lef``
@@ -533,9 +535,8 @@ written them yet. The views are build results and are not kept in the repository
    * - SPEF, slow and fast
      - ``ulva_fec_slow.spef``, ``ulva_fec_fast.spef``
      - ``extract_parasitics`` in each session of ``flow/views.tcl``
-     - Both come from the kit's one set of extraction rules and differ only in name. The base-7
-       views hold a single ``ulva_fec.spef``, copied from the flow's ``6_final.spef``.
-       Sign-off extracts separate SS, TT and FF parasitics, which are not copied.
+     - Both come from the kit's one set of extraction rules and differ only in name. Sign-off
+       extracts separate SS, TT and FF parasitics, which are not copied.
    * - SDC, functional
      - ``func.sdc``
      - ``constraints/func.sdc``
@@ -550,24 +551,28 @@ The views contain no scan-chain description. The chains can be traced in the net
 What was not checked
 --------------------
 
-Neither revision is signed off. The whole sign-off of A0 on base-7 ended SIGNOFF OPEN with 24
-checks passed and three open, and B1 on the same database carries the same three misses. They
-stand in ``signoff/pending`` with these figures:
+Neither revision is signed off. The whole sign-off of A0 on base-9 ended SIGNOFF OPEN with 25
+checks passed and three open. B1 on the same database ended SIGNOFF FAIL. It carries A0's three
+misses with A0's figures and also fails the routing check. The misses stand in
+``signoff/pending`` with these figures:
 
 ============  ==========================================================================
-check         base-7
+check         base-9
 ============  ==========================================================================
-slack         setup -87.2 ps at SS (79 endpoints, worst into ``wd_in[17]`` of
-              ``u_chan_a1``), hold -88.5 ps at SS and -80.0 ps at FF (385 endpoints, on
-              scan shift paths between lanes)
-clocks        port-register skew 67.9 ps at SS against 45.5 ps (3 of 356 registers), clock
-              slew 85.9 ps at TT against 60 ps (2 pins)
-electrical    845 slew misses at SS, 677 at TT and 1,057 at FF (worst 0.414 ns against
-              0.32 ns)
+slack         setup -82.2 ps at SS (247 endpoints, worst into the port register
+              ``chan_a_wdata[182]`` beside the west channel stack), hold -30.2 ps at SS,
+              -45.6 ps at TT and -53.0 ps at FF (33 endpoints at FF, on scan inputs of lane
+              flops)
+clocks        clock slew 63.7 ps at TT against 60 ps (one lane flop), while the
+              port-register skew passes
+electrical    2 slew misses at SS (worst 0.335 ns against 0.32 ns), none at TT and FF
+routing (B1)  two corner spacing misses between a wire routed by the ECO and a held A0
+              wire, on M2 at (109.39, 20.89) um and on M3 at (19.90, 42.33) um
 ============  ==========================================================================
 
-Most of the timing misses come from the 132.7 ps of routed register skew on ``clk``. Beyond
-these, the following has not been done or checked:
+On the worst setup path the launch clock arrives 58 ps after the capture clock, and the ``clk``
+tree still has 110.2 ps of routed register skew. Beyond these misses, the following has not been
+done or checked:
 
 - The SRAM macros have typical views only. The figures that rest on them are estimates: the
   SRAM paths inside the block, the Liberty models, the power and the IR drop.
@@ -575,16 +580,17 @@ these, the following has not been done or checked:
   port budgets with those of its neighbours, nor its Liberty models with its layout.
 - The drop of the chip's grid down to the four copies' M9 pins has not been analysed. Only static
   drop was measured, and current density is not judged.
-- The post-route timing ECO has not been routed over the whole die. The later RTL, with port
-  registers beside the channel SRAM stacks, and the tree changes of base-8 and base-8b have
-  reached global route only. The next views will differ inside the block. The ports and pins
-  stay as they are.
-- The DRC deck ran on 128 of the die's 640 windows, and 66,476 markers in 19 rules that stock
-  blocks also break were not judged. The kit has no antenna rules, and the router reported no
-  antenna violation.
+- Base-9 has no post-route timing ECO. The ECO now routes only the nets it touches and holds the
+  others (``flow/held_route.tcl``). It is being tried on base-9 and has no result yet. Views
+  after the ECO will differ inside the block, and the ports and pins will stay as they are.
+- On base-9 the DRC deck ran on 128 of the die's 640 windows, and 63,756 markers in 17 rules that
+  stock blocks also break were not judged. The kit has no antenna rules, and the router reported
+  no antenna violation.
 - There is no shift-mode Liberty model. The SPEF files per corner come from one set of rules,
-  and no views with them have been written yet.
-- B1's sign-off ran without DRC, and its gate-level simulation, mutants, RTL, goals, record and
-  faults checks had not ended when its run was recorded. Corner spacing between new wires and held
-  wires is caught only by sign-off's routing check and a region check in the ECO script. The ECO script is
-  written for the A0 netlist of the frozen RTL and must be tried again on a new A0 synthesis.
+  so they give the slow and fast models the same parasitics.
+- Corner spacing between new wires and held wires is caught only by sign-off's routing check and
+  a region check in the ECO script. On base-9 B1 has two such misses, and the fix (a second route
+  with the offending held nets released) is not yet made. Every check of B1's sign-off on base-9
+  ran, and those that apply passed apart from the misses above, DRC and gate-level simulation
+  among them. The ECO script has run on a new A0 synthesis (base-9), whose STATUS decode has the
+  opposite polarity, and it now reads the polarity from the decode cell.

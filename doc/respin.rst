@@ -226,15 +226,29 @@ build.
      - FAIL as expected: ``u_writer.in_ready_q``, ``u_writer.in_take_q`` and ``u_apb.prdata[9]``
        differ, and ``u_apb.no_convergence_flag`` has no partner
 
+On the routed A0 of run base-9 (RTL 11edf0a) the synthesis decodes the STATUS write with the
+inverted ``pwdata[8]``, an OR3 whose output is low on a write, where the frozen netlist had an
+AND3 that is high. The script reads the polarity from the decode cell (FLW-0987) and builds
+the write access and the read select from a NOR2 and an inverter. The spares used are those
+of group ``0_1`` again (flag flop ``spare_0_1_sdfhx1_2`` at 13.15, 39.55 um), 45 pin edits
+were made, and 2,662 held nets came within 5 um of a touched net. The router went from 34
+violations to 0, with no antenna violation, in an ECO of 17.6 minutes that peaked at 5.5 GB.
+The base-layer XOR is clean on 17 layers. The whole sign-off of this B1 gave SIGNOFF FAIL with
+25 checks passed. It fails routing on two corner spacing misses between new and held wires,
+and carries A0's slack, clocks and electrical misses with A0's figures. The record "B1 on the
+routed A0 of base-9" in ``runs/`` gives the lines.
+
 Open items
 ----------
 
 - The router sees the corner spacing rule only between nets that it may move. The base-4
   trial B1 kept five misses between new and held wires, and routable neighbours were moved
-  and drew more. The B1 of base-7 has none (sign-off's routing check, and a region check of
-  both databases around the touched nets), but nothing in the script prevents them, so every
-  new A0 needs those checks.
+  and drew more. The B1 of base-7 had none, and the B1 of base-9 has two (M2 at ``lead[1]``,
+  M3 at ``_012047_`` against a pclk leaf net), which sign-off's routing check fails. They are
+  not fixed. The fix we intend is a second route, in a session of its own, that releases only
+  the held nets which the routing check names.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
-- The ECO is written for the A0 netlist of commit 6f64de8. A new A0 synthesis must be tried
-  again, since the script stops where the clear term or the read gate differ.
+- The ECO finds the clear term and the read gate by their function in the netlist, which
+  held for the syntheses of 6f64de8 and 11edf0a. A new A0 synthesis must be tried again,
+  since the script stops where it finds neither.

@@ -221,4 +221,14 @@ committed state.
      - --
      - --
      - ``clock_tree.rst``
+   * - base-9
+     - 11edf0a, the global route of base-8b, detailed route at 8 threads
+     - detailed route and GDS without the timing ECO (``make finish-only``)
+     - -82.2
+     - -4,964
+     - -30.2 (SS), -53.0 (FF)
+     - 0
+     - 0 (router)
+     - 14,500
+     - ``route_base9.rst``
 

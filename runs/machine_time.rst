@@ -75,3 +75,25 @@ machine: synthesis, floorplan and global placement (9 minutes 23 seconds), the f
 scan check with 0 misses, and ``signoff run --early`` with placement, constrained,
 exceptions and sdc passing. Side by side, the two parts would take about 27 minutes on the
 loaded machine; the aim is 20.
+
+Held-net route of the timing ECO
+--------------------------------
+
+The post-route timing ECO now routes only the nets that it touched, with every other net held
+(``flow/held_route.tcl``, the scheme of the B1 ECO). On base-9 the router's memory followed
+how widely the touched nets were spread, not how many there were:
+
+======================================  ======  ==============  ===================================
+route                                   nets    held copies     router memory
+======================================  ======  ==============  ===================================
+B1 ECO (two small regions)              28      2,662 nets      5.5 GB peak
+timing ECO, 40% slew margin, 20 ps      4,742   110,578 nets    22.3 GB at 10% of the first pass
+timing ECO, 10%, 5 ps                   458     1.82 M shapes   44.2 GB at 30% (old rail vias)
+the same, grid rebuilt (V1 at 0.54 um)  458     1.82 M shapes   31.3 GB at 30%, 32.5 GB peak
+                                                                 in the first pass
+======================================  ======  ==============  ===================================
+
+(first two stopped to protect other runs.) The 458 nets of the small ECO lie all over the
+die (hold buffers on lane flops), so the router visits as many regions as a full route, and
+its first pass took 46 minutes with 3,240 violations left, close to the 53 minutes of the full
+route of base-9.

@@ -59,4 +59,13 @@ against 53). Copying fewer held shapes did not change that. A held route pays on
 that stays local, so the way forward is either a smaller ECO (setup only, with hold left to
 the tree and global route) or a timing ECO that runs before detailed routing, at global route.
 
-The route of the fourth attempt was still running when this record was written.
+Route of the fourth attempt
+---------------------------
+
+After the first pass the violations fell to 149, 94, 45, 43 and 43 in five more passes of
+2 to 4 minutes each, and the first stubborn pass ran for more than 13 minutes without a
+report at 31.6 GB. The route was stopped there, so its report of the 43 markers was never
+written and their kind is not known. Two causes are open: markers against held copies, which
+the router cannot move, and the rebuilt grid's V1 cuts against held signal vias, since the new
+cuts need not sit where old ones were. The timing ECO has therefore not produced a routed
+database, and the sign-off figures of base-9 stand.

@@ -76,8 +76,8 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
   nets), touching 458 nets.
   It now routes only those nets with every other net held and rebuilds the grid to the
   committed one, but the nets lie all over the die, so its route needs about as much memory
-  and time as a full route (`runs/machine_time.rst`). It has not been taken to a finished and
-  signed-off database.
+  and time as a full route (`runs/machine_time.rst`). Its route stalled at 43 violations in
+  the stubborn passes and was stopped, so it has no routed database (`runs/eco_base9.rst`).
 - B1 on base-9: the ECO (spare group `0_1`, 45 pin edits) routed 34 to 0 router violations in
   17.6 minutes, the base-layer XOR is clean on 17 layers, and the B1 views were written. Its
   sign-off fails routing on two corner spacing misses between new and held wires, which are

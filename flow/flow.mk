@@ -3,6 +3,9 @@ ifeq ($(FLOW_HOME),)
 endif
 
 FLOW_CORES ?= 8
+# Detailed routing is the longest stage and runs alone on the machine, so it
+# gets the cores that the sign-off of a finished run would otherwise have.
+ROUTE_CORES ?= 14
 FLOW_VARIANT ?= base
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ulva_fec/$(FLOW_VARIANT)
@@ -15,12 +18,14 @@ SIGNOFF_CONFIG ?= signoff/ulva_fec.toml
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # The flow's own makefile is not safe in parallel (make ci runs with -j 2).
-ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+orfs_with = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(FLOW_CORES) \
+  NUM_CORES=$(1) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS = $(call orfs_with,$(FLOW_CORES))
+ORFS_ROUTE = $(call orfs_with,$(ROUTE_CORES))
 ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -exit'
 
 # Synthesis and placement read LVT and RVT only. Loaded but barred, the
@@ -77,13 +82,15 @@ cts: place
 	$(call clock_reports,4_cts)
 
 route: cts
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_4_pictures
 
 # TIMING ECO
 # What the repairs at placement parasitics left is repaired on the routed
 # database with extracted parasitics, and the touched nets are routed again.
-# The result replaces the routed database ahead of fill and GDS.
+# The result replaces the routed database ahead of fill and GDS. Its route
+# has not converged on a full-size run (runs/eco_base9.rst), so it is not a
+# step of make final or make signoff; it is run by hand with make eco-timing.
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
@@ -91,7 +98,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco-timing: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
-final: eco-timing
+final: route
 	$(ORFS) finish
 	$(call clock_reports,6_final)
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=6_pictures

@@ -137,7 +137,7 @@ ROM generator import it) and `pytest`.
 | `make grt` | global route of the placed design, with the congestion map |
 | `make clock-spread` | every clock sink's late arrival at SS and its tree path, summarized by clock, gate and SRAMs (`SPREAD_STAGE=4_cts`, `5_1_grt` or `6_final`) |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
-| `make final` | clock tree, routing, the post-route timing ECO, fill and GDS |
+| `make final` | clock tree, routing, fill and GDS (detailed routing at `ROUTE_CORES`, 14 threads); the post-route timing ECO is not a step of it |
 | `make final-noeco` | the routed database as it was before the timing ECO, finished to GDS as variant `noeco` |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on a variant's final results |

@@ -3,6 +3,9 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ulva_fec.toml
 JOBS ?= 8
+# SIGNOFF_FLAGS=--record keeps the whole sign-off of make signoff in
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all rom cases model-test lint bench mutants coverage ci-function ci-flow ci own-checks signoff
 
@@ -56,7 +59,7 @@ ci: model-test
 # runs to the end, and the target fails if any failed.
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ulva_fec || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulva_fec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory b1-signoff || status=1; \
 	$(MAKE) --no-print-directory b1-views || status=1; \

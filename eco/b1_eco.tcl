@@ -443,18 +443,10 @@ if {![design_is_routed]} {
   utl::error FLW 983 "The ECO left unrouted nets."
 }
 
-# FILL
-# The same step as the flow's 6_1_fill.
-if {$::env(USE_FILL)} {
-  density_fill -rules $::env(FILL_CONFIG)
-}
-
-# SUPPLIES
-# global_connect skips dont_touch cells, so the lead ties are lifted for it.
-foreach inst [list $tie_high $tie_low] { $inst setDoNotTouch 0 }
-global_connect
-foreach inst [list $tie_high $tie_low] { $inst setDoNotTouch 1 }
-
-# B1 RESULTS
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $::env(ECO_BASE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# ROUTED ECO
+# Fill and supplies follow in eco/b1_fill.tcl, after the route repair of
+# eco/b1_repair.tcl, which reads the names of the nets routed here.
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+set stream [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+foreach net $touched { puts $stream [$net getName] }
+close $stream

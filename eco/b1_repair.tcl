@@ -1,21 +1,8 @@
-# B1 ROUTE REPAIR
-# The held route of the B1 ECO (flow/held_route.tcl) does not hold new wires
-# to the corner spacing of the held copies, so on the base-4 and base-9 A0
-# it left corner spacing misses between ECO wires and held A0 wires, which
-# the router's own report does not show. Each pass of this script, in a
-# session of its own, checks the design rules around every net that the ECO
-# has routed so far. It ends when that check is clean; otherwise it releases
-# every net that a marker names, routes those nets again with all others
-# held, and writes the database for the next pass. A second route in one
-# session does not see the wires of nets released after the first, hence a
-# session a pass.
-#
-# REPAIR_IN_DB     routed database of the previous pass
-# REPAIR_NETS      file with the names of the nets routed so far, one a line
-# REPAIR_OUT_DB    database written when nets were routed again
-# REPAIR_STATUS    file that gets "clean" or "repaired N" at the end
-# REPAIR_PASS      pass number, for file names
-
+# The held route of the B1 ECO does not keep new wires to the corner spacing
+# of held wires. Each pass checks the rules around the nets that the ECO has
+# routed so far and routes again, with all others held, every net that a
+# marker names. A pass runs in a session of its own, because a second route
+# in one session does not see the wires of nets released after the first.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(REPAIR_IN_DB)
 set block [ord::get_db_block]
@@ -150,6 +137,25 @@ foreach box $boxes {
   if {$made ne "NULL"} { odb::dbMarkerCategory_destroy $made }
   incr index
 }
+
+# A marker between nets that the ECO has not routed was in A0 already, since
+# no cell moves and held wires come back unchanged. Those are left alone.
+set ours {}
+set theirs 0
+foreach marker $markers {
+  set sources [lindex $marker 1]
+  set mine 0
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && $name in $names} { set mine 1 }
+  }
+  if {$mine} {
+    lappend ours $marker
+  } else {
+    incr theirs
+  }
+}
+utl::info FLW 1015 "Pass $pass: [llength $ours] markers name a net of the ECO, $theirs name only A0 nets."
+set markers $ours
 
 if {![llength $markers]} {
   set stream [open $::env(REPAIR_STATUS) w]

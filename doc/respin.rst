@@ -110,9 +110,17 @@ The ECO script
   unchanged. The router's pin access crashed while it wrote back the access points of held
   nets, so the route runs with ``-no_pin_access`` on the A0 access points.
 - The router does not hold new wires to the corner spacing of special wires, so misses of that
-  rule between new wires and held wires are found only by sign-off (see the trial below).
+  rule between new wires and held wires are not in its own report. After the route,
+  ``eco/b1_repair.tcl`` checks the rules (the router's ``check_drc``) in boxes 5 um around the
+  wires of every net that the ECO routed. Markers that name only nets the ECO did not route
+  were in A0 already, because no cell moves and held wires come back unchanged, and are left.
+  Every net that another marker names, new or held, is routed again with all other nets
+  held, and the check repeats. Each pass runs in a session of its own, because a second route
+  in one session does not see the wires of nets released after the first. ``make b1-eco``
+  stops after four passes that are not clean, or at a pass whose route leaves violations.
 - The flow runs no metal fill (``USE_FILL`` is 0), and the script's fill step follows the same
-  setting. The result is written as ``6_1_fill.odb`` with the A0 SDC, and the flow's
+  setting. The fill step (``eco/b1_fill.tcl``) runs on the database of the last clean pass. The result
+  is written as ``6_1_fill.odb`` with the A0 SDC, and the flow's
   ``do-6_report`` and ``do-gds`` give ``6_final.odb``, ``6_final.v``, ``6_final.spef`` and
   ``6_final.gds``.
 
@@ -128,6 +136,7 @@ item                          where
 RTL change, as a patch        ``eco/b1.patch`` (``patch -p1`` on the frozen RTL)
 patched copy and B1 file set  ``eco/eco.mk``, into ``build/b1/rtl/``
 ECO on the A0 database        ``eco/b1_eco.tcl``
+route repair and fill         ``eco/b1_repair.tcl``, ``eco/b1_fill.tcl``
 B1 results                    flow variant ``b1``: ``6_final.odb``, ``6_final.gds``, ``6_final.v``
 sign-off                      ``signoff/ulva_fec_b1.toml``, with the A0 limits
 base-layer XOR                ``scripts/check_base_xor.py``
@@ -138,7 +147,7 @@ target              what it does
 ==================  ==================================================================================================
 ``b1-rtl``          copies the RTL files of the A0 design file to ``build/b1/rtl/`` and applies the patch with no fuzz
 ``b1-synth``        synthesizes the patched RTL as flow variant ``b1`` (``1_2_yosys.v``, for ``equiv``)
-``b1-eco``          the ECO script on the A0 ``6_final.odb``, then the flow's final report and GDS for ``b1``
+``b1-eco``          the ECO script on the A0 ``6_final.odb``, the route repair passes and fill, then the flow's final report and GDS for ``b1``
 ``b1-signoff``      ``b1``, then ``signoff run signoff/ulva_fec_b1.toml`` and the base-layer XOR
 ``check-base-xor``  the XOR of every layer below M1 between the A0 and B1 GDS
 ==================  ==================================================================================================

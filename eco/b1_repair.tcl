@@ -166,8 +166,9 @@ if {![llength $markers]} {
 }
 
 # RELEASE
-# Every net that a marker names is routed again. A marker without a net
-# (against a macro or the grid alone) cannot be repaired by routing.
+# The nets of the ECO that a marker names are routed again. Released A0
+# neighbours were tried on base-10 and stopped the router, which found no
+# access point on a scan enable pin of one of them (DRT-1231).
 set release {}
 foreach marker $markers {
   lassign $marker type sources x y layer
@@ -188,7 +189,9 @@ foreach marker $markers {
     utl::error FLW 1005 "Marker $where names no net: $sources."
   }
   utl::info FLW 1007 "Marker $where: [join [lmap net $nets { $net getName }] {, }]."
-  lappend release {*}$nets
+  foreach net $nets {
+    if {[$net getName] in $names} { lappend release $net }
+  }
 }
 set release [lsort -unique $release]
 
@@ -201,11 +204,23 @@ foreach net $release {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
+    # Spares and their tie nets are dont_touch.
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    set net_kept [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $kept
+    $net setDoNotTouch $net_kept
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_repair_${pass}_congestion.rpt
+
+# Released A0 nets have no access points of their own in the database, and
+# the router's pin access crashed inside the held route, so it runs here.
+pin_access
 
 source $::env(FLOW_DIR)/held_route.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_repair_${pass}_route_drc.rpt -verbose 1 -no_pin_access]

@@ -232,3 +232,13 @@ committed state.
      - 14,500
      - ``route_base9.rst``
 
+   * - base-10
+     - 11edf0a, flow 0dc37d0 from synthesis, detailed route at 14 threads
+     - detailed route and GDS (``make route``, ``make final``)
+     - -60.0
+     - -3,802
+     - -13.1 (SS), -45.3 (FF)
+     - 0
+     - 0 (router)
+     - 14,512
+     - ``route_base10.rst``

@@ -28,6 +28,32 @@ With the hand-off views (about 10 minutes), the whole sign-off of A0 (77 minutes
 minutes) and B1's sign-off (about an hour), one ``make signoff`` takes about 7 hours, over
 the 6-hour aim. Detailed routing is 40% of it.
 
+Stages of run base-10
+---------------------
+
+Run base-10 is the first run from floorplan with the sparser rail vias (V1 every 0.54 um)
+and detailed routing at 14 threads (``ROUTE_CORES``), the other stages at 8. From the
+``Elapsed time`` lines of its logs, with nothing else heavy on the machine:
+
+===========================  ==========  ============
+stage                        time        peak memory
+===========================  ==========  ============
+synthesis                    3 min 34 s  0.7 GB
+floorplan and grid           2 min 34 s  1.1 GB
+global placement             9 min 16 s  2.0 GB
+resizing, detailed place     6 min 33 s  1.9 GB
+clock tree and repair        14 min 17 s 2.6 GB
+global route and repair      26 min 56 s 4.0 GB
+detailed route               1 h 36 min  34.8 GB
+fill, final report, GDS      about 10 min 5.1 GB
+===========================  ==========  ============
+
+``make route`` began at 20:43 and ended at 23:36 (2 h 53 min with the reports and pictures
+between stages), and ``make final`` at 23:55. Detailed routing took 22, 33, 23, 12 and 2
+minutes for its five passes (47,052, 7,305, 5,222, 176, 1 and 0 violations left), against
+53, 67, 44 and 19 minutes for the first four of base-9 at 8 threads. Its peak fell from
+44.9 to 34.8 GB with the rail vias (467,884 V1 shapes against 4,373,621).
+
 Detailed route memory
 ---------------------
 

@@ -247,15 +247,23 @@ The base-layer XOR is clean on 17 layers. The whole sign-off of this B1 gave SIG
 and carries A0's slack, clocks and electrical misses with A0's figures. The record "B1 on the
 routed A0 of base-9" in ``runs/`` gives the lines.
 
+On the routed A0 of run base-10 the ECO made the same choices (decode active low, spare group
+``0_1``, 45 pin edits), but its held route ended with one violation, a short on M2 between
+``b1_no_convergence_next`` and the A0 net ``net21214``. The first repair pass found it with 18
+more markers on the ECO's nets (three corner spacing misses on M3, and end-of-line markers on
+two ECO nets beside the spare group), and its route stopped on a scan enable pin far from the
+ECO that had no access point (DRT-1231). ``make b1-eco`` stops there. The B1 that was signed
+off on base-10 is the ECO's route before repair, taken through fill and GDS by hand, with the
+short. Its base-layer XOR is clean on 17 layers. The record "B1 on the routed A0 of base-10"
+in ``runs/`` gives the lines.
+
 Open items
 ----------
 
 - The router sees the corner spacing rule only between nets that it may move. The base-4
-  trial B1 kept five misses between new and held wires, and routable neighbours were moved
-  and drew more. The B1 of base-7 had none, and the B1 of base-9 has two (M2 at ``lead[1]``,
-  M3 at ``_012047_`` against a pclk leaf net), which sign-off's routing check fails. They are
-  not fixed. The fix we intend is a second route, in a session of its own, that releases only
-  the held nets which the routing check names.
+  trial B1 kept five misses between new and held wires, the B1 of base-9 two, and the B1 of
+  base-10 three and a short. The route repair that should clear them stops on base-10 with
+  DRT-1231 on a pin far from the ECO, for a reason not yet found, so B1 is not clean.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

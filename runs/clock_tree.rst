@@ -261,3 +261,50 @@ routed, SS               base-7           base-9
 (base-7 from its record of the routed tree.) ``pclk`` met the budget's shape but not its 50 ps;
 ``clk`` narrowed by 22.5 ps and is still more than twice the 50 ps budget, and its latest
 sink is over the 500 ps insertion budget.
+
+Run base-10
+-----------
+
+Run base-10 built the tree again from its own placement with the flow of 0dc37d0 (second
+balancing after the SRAMs, parasitics estimated again before it). The tree step logged the
+same shape as base-8b::
+
+    [INFO FLW-0971] Clock clk pass 6: 10 branches padded, 540 slowed, 27.9 ps a pad, sinks from 444.2 to 466.2 ps.
+    [INFO FLW-0971] Clock clk pass 6: 18 branches padded, 67 slowed, 21.7 ps a pad, sinks from 461.7 to 482.9 ps.
+    [INFO FLW-0972] Clock clk: 165 pad buffers.
+
+At global route (``make clock-spread SPREAD_STAGE=5_1_grt``, SS):
+
+=======================  =======  ===============  ======
+sinks                    count    min-max          spread
+=======================  =======  ===============  ======
+``clk`` registers        12,288   437.4-534.2      96.8
+ungated                  9,184    439.2-534.2      95.0
+gate 1                   776      439.8-529.8      90.0
+gate 2                   776      449.5-500.5      51.0
+SRAMs                    10       391.7-418.7      27.0
+``pclk`` registers       251      292.6-346.2      53.6
+=======================  =======  ===============  ======
+
+Of the 133 sinks later than 490 ps, 73 hang under one BUFx24 (``clkbuf_6_27__f_clk_regs``,
+sinks within x 141 to 156 um and y 105 to 124 um) and arrive together at 530.7 to 534.2 ps,
+39 under the level-3 buffer of gate 1 and 21 under that of gate 2. The routed sign-off shows
+why for the first group: on the worst hold path at FF the capture clock leaves that BUFx24
+and passes the pad ``clock_pad_sram_clk_5_583887_0``, whose line takes 78.3 ps against 20 to
+35 ps for the other pads on the path. The pad drives one leaf buffer next to it (1.0 fF), so
+nearly all of that is the wire from the BUFx24 to the pad. The pad was added by the second
+balancing because the tree's estimate put that branch early, and the routed wire is about 50
+ps slower than the estimate.
+
+Routed, from the flow's clock report of the finished database (SS, extracted)::
+
+    clock  sinks  kind  early_min  early_max  late_min  late_max  skew  (slow, extracted, ps)
+    pclk     251  flop      251.6      290.1     290.0     330.2   40.2
+    clk    12288  flop      404.9      480.9     469.6     553.0   83.4
+    clk       10  sram      362.2      405.3     413.3     465.0   51.7
+
+``pclk`` meets the 50 ps budget for the first time. ``clk`` narrowed from 110.2 to 83.4 ps but
+is still over it, and its latest sink (553.0 ps) is over the 500 ps insertion budget. The
+tail comes from a few long tree wires whose routed delay the estimate misses by about 50 ps.
+The next change is to balance on global-route parasitics, in a session of its own after the
+route as in the base-8 reading above, and not on the estimate. It has not been tried.

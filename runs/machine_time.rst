@@ -54,6 +54,25 @@ minutes for its five passes (47,052, 7,305, 5,222, 176, 1 and 0 violations left)
 53, 67, 44 and 19 minutes for the first four of base-9 at 8 threads. Its peak fell from
 44.9 to 34.8 GB with the rail vias (467,884 V1 shapes against 4,373,621).
 
+The rest of base-10 ran beside each other from a worktree, as the parts of ``make signoff``:
+
+==============================================  ===============  =========
+part                                            clock            time
+==============================================  ===============  =========
+``make route`` (synthesis to detailed route)    20:43 to 23:36   2 h 53 min
+``make final`` (fill, report, GDS)              23:36 to 23:55   19 min
+A0 sign-off at ``-j 8``                         23:55 to 00:45   50 min
+``make views``, then the own checks             23:55 to 00:17   22 min
+``make b1`` (stopped at the route repair)       23:55 to 00:05   10 min
+B1 fill, report and GDS by hand, XOR, views     00:40 to 00:56   16 min
+B1 sign-off at ``-j 6``                         00:48 to 01:47   59 min
+==============================================  ===============  =========
+
+Run one after another with a working B1, the same parts add up to about 5 h 45 min, and side
+by side as here to about 4 h 30 min, so the 6-hour aim is within reach once ``make b1``
+passes. ``make signoff`` itself runs its parts one after another and has not been run as one
+command on this flow.
+
 Detailed route memory
 ---------------------
 

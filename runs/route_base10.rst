@@ -69,12 +69,13 @@ Where the misses come from
 
 - Hold. The worst hold path at FF (``g_lane[10].min1[2]`` to ``entry1_data[82]``) has a
   capture clock that passes ``clkbuf_6_27__f_clk_regs`` and then a BUFx4f pad,
-  ``clock_pad_sram_clk_5_583887_0``, which takes 78.3 ps against 20 to 35 ps for the other
-  pads on the path. The pad was added by the second balancing on the tree's estimate and sits
-  at the far end of the BUFx24's net, so most of its delay is wire. At global route the 73
-  sinks under that BUFx24 already arrived at 530.7 to 534.2 ps, about 50 ps after the bulk
-  (``make clock-spread SPREAD_STAGE=5_1_grt``). The same pattern made the gate-1 tail of
-  base-9.
+  ``clock_pad_sram_clk_5_583887_0``, whose line takes 78.3 ps against 20 to 35 ps for the
+  other pads on the path. The pad drives one leaf next to it, so most of that is the wire
+  from the BUFx24, which the tree's estimate put about 50 ps early; the second balancing
+  padded the branch for that reason. At global route the 73 sinks under that BUFx24 already
+  arrived at 530.7 to 534.2 ps, about 50 ps after the bulk (``make clock-spread
+  SPREAD_STAGE=5_1_grt``). The same pattern made the gate-1 tail of base-9
+  (``clock_tree.rst``).
 - Setup. The worst path is the same as in base-9 (``ctl_polar[5]`` through the next-value
   logic of the channel write data into a port register beside the west stack), 22 ps better.
   The fix at its cause is in the RTL (the engine's next-value outputs a cycle earlier) and

@@ -1,0 +1,93 @@
+B1 on the routed A0 of base-10
+==============================
+
+B1 was built on the finished A0 of run base-10 (``route_base10.rst``) with ``make b1
+FLOW_VARIANT=base10`` from a worktree of a55b4d5, which added the route repair passes of
+``eco/b1_repair.tcl`` after the held route.
+
+ECO
+---
+
+The script found the STATUS decode active low again (FLW-0987, ``_178311_``), used spare group
+``0_1`` (flag flop ``spare_0_1_sdfhx1_2`` at 13.15, 39.55 um) out of 2,040 free gates and 68
+free pclk flops, and made 45 pin edits. The held route (2,656 held nets near a touched net,
+41,227 shapes copied) went from 52 violations to 5, 2 and 1, and stayed at one for the rest of
+its passes::
+
+    [INFO FLW-0984] Held 113586 nets for the route, 2656 of them near a touched net, 41227 shapes copied, with 190372 patches.
+    [INFO DRT-0199]   Number of violations = 1.
+
+The ECO script checks only that every net is routed, so the violation went on to the repair.
+
+Route repair
+------------
+
+The first repair pass checked two boxes around the ECO's nets and found the violation and
+more::
+
+    [INFO FLW-1003] Pass 1, box 0 (-1.4, 26.4)-(59.6, 54.7) um: 35 markers.
+    [INFO FLW-1003] Pass 1, box 1 (103.6, 15.9)-(115.6, 27.0) um: 0 markers.
+    [INFO FLW-1015] Pass 1: 19 markers name a net of the ECO, 16 name only A0 nets.
+    [INFO FLW-1007] Marker Short at (15.4750, 39.9060) on M2: net21214, b1_no_convergence_next.
+    [INFO FLW-1007] Marker Corner Spacing at (14.6340, 41.6390) on M3: _001616_, net20673.
+
+The 19 are the short above, three corner spacing misses on M3 between ECO nets and A0 nets,
+and 15 end-of-line and spacing markers on M2 at 11.6 to 12.3, 39.87 um on two ECO nets
+(``_067957_``, ``_012041_``) beside the spare group. The pass then stopped in its route on
+every try:
+
+- With the named A0 neighbours released as well, and again with the router's pin access run
+  first, and then with only the ECO's own nets released, the router stopped with
+  ``[ERROR DRT-1231] Pin u_engine.g_lane\[7\].u_lane.v2c_large_5$_DFFE_PP_/SE does not have
+  access point``. That pin is on ``net20808``, a scan enable net of 70 pins at about 163, 98
+  um, far from both boxes and not released. Why the router routes or checks it in the repair
+  session, and not in the ECO's own route, was not found.
+- ``make b1-eco`` therefore stops at the first repair pass on base-10. The two fixes made on
+  the way (dont_touch lifted around the pin that marks a released net, pin access before the
+  held route) are in the script.
+
+B1 database used below
+----------------------
+
+To keep B1 one A0 behind at most, the ECO's routed database before repair
+(``6_0_repair_0.odb``) was taken through ``eco/b1_fill.tcl``, report and GDS by hand. It is not
+what ``make b1`` gives, which stops, and it carries the short.
+
+- Base-layer XOR against the A0 GDS: ``BASE XOR PASS: no difference below M1 on 17 layers``.
+- ``in_ready`` paths on the B1 SPEF (``make b1-ready-paths``), against the port's 360 ps:
+
+  ======================================  ===========  ===========
+  path                                    SS           FF
+  ======================================  ===========  ===========
+  ``in_ready_q`` to ``in_ready``, setup   +281.8 ps    +391.3 ps
+  ``in_ready_q`` to ``in_ready``, hold    +196.5 ps    +100.5 ps
+  beat counter to ``in_ready_q``, setup   +305.1 ps    +575.2 ps
+  beat counter to ``in_ready_q``, hold    +191.5 ps    +94.2 ps
+  ``in_valid`` to ``in_ready_q``, setup   +243.6 ps    +361.9 ps
+  ``in_last`` to ``in_ready_q``, hold     +18.6 ps     -0.0 ps
+  ======================================  ===========  ===========
+
+  The hold of ``in_last`` into ``in_ready_q`` at FF is at zero (printed as -0.0 ps), against
+  +9.0 ps on base-9. It rests on the port's input delay of 0 ps for hold.
+
+Whole sign-off of this B1
+-------------------------
+
+``signoff run signoff/ulva_fec_b1.toml -D a0=base10 -j 6 --record`` from a clean worktree of
+a55b4d5 (59 minutes, beside the B1 views)::
+
+    SIGNOFF FAIL ulva_fec_b1 (not signed off): 23 passed; failed: drc, lvs; open: routing, slack, clocks, electrical
+    FAIL  lvs          6 of 7 items passed, 366 s
+            fail shorts: 1 shorts: b1_no_convergence_next to net21214
+    OPEN  routing      3 of 6 items passed, 2981 s
+            fail rules/Corner_Spacing/M3: 3 ...: _001616_ and net20673 at 14.643 41.641 um, _067843_ and _067851_ at 13.815 42.187 um, _067843_ and net14472 at 17.595 40.026 um
+            fail rules/Short/M2: 1 ...: b1_no_convergence_next and net21214 at 15.494 39.915 um
+    FAIL  drc          3 of 4 items passed, 3318 s
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (13.81, 42.19) in ulva_fec, (17.59, 40.03) in ulva_fec, (14.64, 41.64) in ulva_fec; stock blocks have none
+
+Slack, clocks and electrical carry A0's misses with A0's figures. Frozen, equivalence,
+crossings, bench under ``+revision=B1``, gate-level simulation, coverage and mutants passed.
+The four routing misses are exactly the short and the three corner spacing misses that the
+first repair pass named, so the pass's check agrees with sign-off here, and its end-of-line
+markers on the two ECO nets are not sign-off misses. The LVS and DRC misses are now pending
+rows with the routing one.

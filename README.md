@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-9, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-10, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -17,37 +17,36 @@ keeps the review findings and the tests that cover them, `doc/respin.rst` the B1
 
 Figures come from the runs named; `runs/README.rst` lists every run. Timing is at SS for
 setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
-uncertainty. Run `base-9` is the present RTL (11edf0a) with the placement of base-8 and the
-tree step and global route of base-8b (flow of a3855aa), detailed-routed at 8 threads and
-finished without the post-route timing ECO (`runs/route_base9.rst`). Its whole sign-off ran
-from a clean checkout of 83163da with `--record` (`runs/signoff.csv`). B1 is built on that
-database (`runs/b1_base9.rst`).
+uncertainty. Run `base-10` is the present RTL (11edf0a) taken from synthesis to GDS by
+`make route` and `make final` from a clean worktree of 0dc37d0 (`runs/route_base10.rst`).
+Its whole sign-off ran from a clean worktree of a55b4d5 with `--record` (`runs/signoff.csv`).
+B1 is built on that database (`runs/b1_base10.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | A0 WNS -82.2 ps, TNS -4,964 ps, 247 endpoints (sign-off; base-7 -87.2 ps, 79 endpoints) | `base-9` |
-| hold at SS, TT and FF | no negative slack | -30.2 ps (SS, 3 endpoints), -45.6 ps (TT), -53.0 ps (FF, 33 endpoints), on scan inputs of lane flops (sign-off; base-7 -88.5 and -80.0 ps, 385 endpoints) | `base-9` |
-| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 110.2 ps on `clk` (1st to 99th percentile 46.9 ps; 49 late sinks under clock gate 1), 57.1 ps on `pclk`, latest sink 541.9 ps (base-7 132.7 and 143.6 ps) | `base-9`, `runs/clock_tree.rst` |
-| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-9` |
-| clock slew | at most 60 ps at TT | 63.7 ps at one lane flop (sign-off) | `base-9` |
-| signal slew | at most 320 ps at SS | 2 pins over, worst 335 ps (sign-off; base-7 845 pins) | `base-9` |
+| core clock at SS | 909 ps | A0 WNS -60.0 ps, TNS -3,802 ps, 213 endpoints (sign-off; base-9 -82.2 ps, 247 endpoints) | `base-10` |
+| hold at SS, TT and FF | no negative slack | -13.1 ps (SS, 8 endpoints), -34.4 ps (TT), -45.3 ps (FF, 31 endpoints), capture clocks behind balancing pads (sign-off; base-9 -30.2 and -53.0 ps, 33 endpoints) | `base-10` |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 83.4 ps on `clk`, 40.2 ps on `pclk`, latest sink 553.0 ps (base-9 110.2 and 57.1 ps) | `base-10`, `runs/clock_tree.rst` |
+| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10` |
+| clock slew | at most 60 ps at TT | 61.2 ps at two lane flops (sign-off) | `base-10` |
+| signal slew | at most 320 ps at SS | 26 pins over, worst 434 ps (sign-off; base-9 2 pins) | `base-10` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
-| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis (sign-off size) | `base-9` |
-| outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 (sign-off goals) | `base-9` |
-| SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-9` |
-| spare cells | about 2% of cell area, a group in every 25 um square | every free 25 um square covered, spare flops in the chains, 0 misses | `check_spares` on `base-9` |
-| global-route overflow | 0 | 0 | `base-9` |
-| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 6 iterations; routing check and DRC pass (sign-off) | `base-9` |
-| IR drop | within 3% per rail | 1.70% on VDD, 1.78% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-9` |
-| power | -- | 111.8 mW (sign-off power) | `base-9` |
-| testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` | `signoff` bench on `base-9` and its B1 |
-| coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-9` |
-| mutants | 26 of 30 and 14 of 20 | passes, 2 of 2 items; survivors 17 and 97 listed below | `signoff` mutants on `base-9` |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks passed; open: slack, clocks, electrical (rows in `signoff/pending`) | `runs/route_base9.rst` |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed; routing fails on two corner spacing misses between ECO wires and held A0 wires; slack, clocks and electrical carry A0's misses with A0's figures | `runs/b1_base9.rst` |
-| B1 base-layer XOR | zero differences | PASS on 17 base layers (B1 on base-9) | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | not met: detailed route alone 3 h 12 min (`runs/machine_time.rst`) | `base-9` |
+| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis (sign-off size) | `base-10` |
+| outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 (sign-off goals) | `base-10` |
+| SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-10` |
+| spare cells | about 2% of cell area, a group in every 25 um square | every free 25 um square covered, spare flops in the chains, 0 misses | `check_spares` on `base-10` |
+| global-route overflow | 0 | 0 | `base-10` |
+| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 6 iterations; routing check and DRC pass (sign-off) | `base-10` |
+| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10` |
+| power | -- | 111.6 mW (sign-off power) | `base-10` |
+| testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` | `signoff` bench on `base-10` and its B1 |
+| coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-10` |
+| mutants | 26 of 30 and 14 of 20 | passes, 29 of 30 and 18 of 20; survivors 17, 97 and 102 listed below | `signoff` mutants on `base-10` |
+| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks passed; open: slack, clocks, electrical (rows in `signoff/pending`) | `runs/route_base10.rst` |
+| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; lvs, drc and routing fail on one short and three corner spacing misses between ECO wires and held A0 wires, from the ECO's route before repair (now pending rows); slack, clocks and electrical carry A0's misses | `runs/b1_base10.rst` |
+| B1 base-layer XOR | zero differences | PASS on 17 base layers (B1 on base-10) | `make check-base-xor` |
+| make signoff within 6 hours | 6 h | not run as one command, since `make b1` stops at its route repair; its parts took route 2 h 53 min, final 19 min, A0 sign-off 50 min, B1 sign-off 59 min, about 5 h 45 min one after another (`runs/machine_time.rst`) | `base-10` |
 
 ## Status
 
@@ -60,40 +59,38 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
   scan flops, spare cells, the designed floorplan, power grid and balanced clock trees; the
   project's own checks, each seen to fail on spoiled inputs (`make check-bad-inputs`); the B1
   RTL patch, ECO script and sign-off configuration; hand-off views of A0 (`make views`).
-- A0, run base-9: routed with 0 router violations. The whole sign-off gave SIGNOFF OPEN with
-  25 checks passed (grid, lvs, routing, drc, ir, power, goals, equivalence, gate-level
-  simulation and the function checks among them). Open: setup -82.2 ps at SS into the channel
-  port registers, hold -53.0 ps at FF on 33 scan inputs, one clock pin at 63.7 ps of slew at
-  TT, two signal pins over the slew limit. Against base-7 the port-register skew now passes,
-  slew misses fell from 845 to 2, hold endpoints from 385 to 33.
-- Own checks: `make own-checks FLOW_VARIANT=base9` passed every check (floorplan and scan,
+- A0, run base-10: synthesis to GDS in one run, routed with 0 router violations in 1 h 36 min
+  at 14 threads (base-9 3 h 12 min). The whole sign-off gave SIGNOFF OPEN with 25 checks
+  passed (grid, lvs, routing, drc, ir, power, goals, equivalence, gate-level simulation and
+  the function checks among them). Open: setup -60.0 ps at SS into the channel port
+  registers, hold -45.3 ps at FF on 31 endpoints, two clock pins at 61.2 ps of slew at TT,
+  26 signal pins over the slew limit. Against base-9 setup gained 22 ps, the `clk` skew fell
+  from 110.2 to 83.4 ps and `pclk` from 57.1 to 40.2 ps (within budget), and slew misses rose
+  from 2 to 26.
+- Own checks: `make own-checks FLOW_VARIANT=base10` passed every check (floorplan and scan,
   Vt share, spares, scan shift through all eight chains, the four-state reset check on the
   synthesized netlist, the final netlist and the RTL, and the equivalence of the rewritten
   RTL against the freeze).
-- Post-route timing ECO: on base-9 it inserted 104 hold buffers for 51 endpoints, 2 buffers
-  on 5 slew misses, and for setup resized 82 cells, cloned 11, swapped pins on 28 and split 7
-  loads (setup -82.2 to -4.5 ps at SS in its own session, on estimated wires for the changed
-  nets), touching 458 nets.
-  It now routes only those nets with every other net held and rebuilds the grid to the
-  committed one, but the nets lie all over the die, so its route needs about as much memory
-  and time as a full route (`runs/machine_time.rst`). Its route stalled at 43 violations in
-  the stubborn passes and was stopped, so it has no routed database (`runs/eco_base9.rst`).
-- B1 on base-9: the ECO (spare group `0_1`, 45 pin edits) routed 34 to 0 router violations in
-  17.6 minutes, the base-layer XOR is clean on 17 layers, and the B1 views were written. Its
-  sign-off fails routing on two corner spacing misses between new and held wires, which are
-  not yet fixed (`doc/respin.rst`), and carries A0's misses. The `in_ready` paths meet at SS
-  and FF against the port's 360 ps (register to pin +291.1 ps setup at SS, +94.6 ps hold at
-  FF; `runs/b1_base9.rst`).
-- Open: the clock tree is more than twice its 50 ps budget on routed parasitics (three
-  attempts recorded in `runs/clock_tree.rst`, the tail under gate 1 found); the setup path
-  into the channel port registers; detailed routing takes 3 h 12 min and 44.9 GB, so one
-  `make signoff` takes about 7 hours against the 6-hour aim; a V1 cut every 0.54 um on the
-  rails (cb4b23c) cut the router's memory by about 12 GB in a probe and takes effect from
-  the next floorplan.
-- Known weak: mutants survive that change nothing at the ports (survivors 17 and 97 of the
-  base-9 run: a lane group's clock gate held open, and a constant in the LDPC walk's
-  remainder logic). The bench may not look inside the design, so only the sign-off's own
-  analyses could settle them.
+- Post-route timing ECO: not a step of `make final` any more. On base-9 its repair reached
+  -4.5 ps setup in its own session over 458 nets, but those nets lie all over the die, so
+  its held route needed as much memory and time as a full route and stalled at 43 violations
+  (`runs/eco_base9.rst`). It was not run on base-10.
+- B1 on base-10: the ECO (spare group `0_1`, 45 pin edits) left one short after its held
+  route. The new route repair found it with three corner spacing misses and other markers on
+  the ECO's nets, but its own route stops on a pin without access point far from the ECO
+  (DRT-1231), so `make b1-eco` stops (`runs/b1_base10.rst`). The B1 signed off below is the
+  ECO's route before repair, finished by hand. Its base-layer XOR is clean on 17 layers, and
+  the `in_ready` paths meet at SS and FF except that the hold of `in_last` into `in_ready_q`
+  at FF is at zero.
+- Open: the clock tree is over its 50 ps budget on `clk` (three attempts and the base-10
+  reading in `runs/clock_tree.rst`: long tree wires that the estimate misses by about 50 ps);
+  the setup path into the channel port registers (RTL change not made); the slew misses; the
+  B1 route repair; `make signoff` has not run as one command (`runs/machine_time.rst`).
+- Known weak: mutants survive that change nothing at the ports (survivors 17, 97 and 102 of
+  the base-10 run: a lane group's clock gate held open, a constant in the LDPC walk's
+  remainder logic, and the check-read term of the totals SRAM enable held high). The bench may not
+  look inside the design, so only the sign-off's own analyses could settle them. CI took
+  25.9 minutes on its last landing against the 20-minute aim.
 
 ### RTL freeze
 

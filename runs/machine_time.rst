@@ -142,3 +142,9 @@ the same, grid rebuilt (V1 at 0.54 um)  458     1.82 M shapes   31.3 GB at 30%, 
 die (hold buffers on lane flops), so the router visits as many regions as a full route, and
 its first pass took 46 minutes with 3,240 violations left, close to the 53 minutes of the full
 route of base-9.
+
+A clean clone of 4bff11c ran ``.ci/run`` with an empty HOME in 1,249 s (20.8 minutes) with
+nothing else on the machine: the bench passed at 499 s, coverage at 543 s, the floorplan
+check with 0 misses and ``signoff run --early`` (placement, exceptions, constrained, sdc)
+in the flow part, and mutants, the last to end, at 1,234 s. The aim of 20 minutes is missed
+by under a minute.

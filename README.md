@@ -89,8 +89,9 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
 - Known weak: mutants survive that change nothing at the ports (survivors 17, 97 and 102 of
   the base-10 run: a lane group's clock gate held open, a constant in the LDPC walk's
   remainder logic, and the check-read term of the totals SRAM enable held high). The bench may not
-  look inside the design, so only the sign-off's own analyses could settle them. CI took
-  25.9 minutes on its last landing against the 20-minute aim.
+  look inside the design, so only the sign-off's own analyses could settle them. `.ci/run` on a clean
+  clone of 4bff11c with an empty HOME took 20.8 minutes on an idle machine, against the
+  20-minute aim.
 
 ### RTL freeze
 

@@ -110,14 +110,23 @@ The ECO script
   unchanged. The router's pin access crashed while it wrote back the access points of held
   nets, so the route runs with ``-no_pin_access`` on the A0 access points.
 - The router does not hold new wires to the corner spacing of special wires, so misses of that
-  rule between new wires and held wires are not in its own report. After the route,
-  ``eco/b1_repair.tcl`` checks the rules (the router's ``check_drc``) in boxes 5 um around the
-  wires of every net that the ECO routed. Markers that name only nets the ECO did not route
-  were in A0 already, because no cell moves and held wires come back unchanged, and are left.
-  Every net that another marker names, new or held, is routed again with all other nets
-  held, and the check repeats. Each pass runs in a session of its own, because a second route
-  in one session does not see the wires of nets released after the first. ``make b1-eco``
-  stops after four passes that are not clean, or at a pass whose route leaves violations.
+  rule between new wires and held wires are not in its own report. After the route, the
+  passes of ``flow/route_repair.tcl`` (shared with the post-route timing ECO) check the rules
+  (the router's ``check_drc``) in boxes 5 um around the wires of every net that the ECO routed.
+  Markers that name only nets the ECO did not route were in A0 already, because no cell moves
+  and held wires come back unchanged, and are left. Every net that another marker names, new
+  or held, is routed again with all other nets held, except clock nets, whose wires stay as
+  the tree was routed. The ECO's other nets whose wires come within 2 um of a marker are
+  routed with them, because the router keeps corner spacing only between nets that it routes.
+  Released nets join the nets that later checks look around. The check
+  and the route of a pass run in sessions of their own: the router loads the design at its
+  first command in a session and keeps it, so a route after the check in the same session
+  treated every net as routable, worked over the whole die and stopped on a pin without access
+  point (DRT-1231) far from the ECO. The held route drops the guides of held nets, so those
+  of held nets near a touched net are kept and put back after it: a released net needs them,
+  since the incremental global route gives none to a net that has none. Markers that name one
+  net alone are logged and left to the DRC deck. ``make b1-eco`` stops after six passes that
+  are not clean.
 - The flow runs no metal fill (``USE_FILL`` is 0), and the script's fill step follows the same
   setting. The fill step (``eco/b1_fill.tcl``) runs on the database of the last clean pass. The result
   is written as ``6_1_fill.odb`` with the A0 SDC, and the flow's
@@ -136,7 +145,7 @@ item                          where
 RTL change, as a patch        ``eco/b1.patch`` (``patch -p1`` on the frozen RTL)
 patched copy and B1 file set  ``eco/eco.mk``, into ``build/b1/rtl/``
 ECO on the A0 database        ``eco/b1_eco.tcl``
-route repair and fill         ``eco/b1_repair.tcl``, ``eco/b1_fill.tcl``
+route repair and fill         ``flow/route_repair.tcl``, ``eco/b1_fill.tcl``
 B1 results                    flow variant ``b1``: ``6_final.odb``, ``6_final.gds``, ``6_final.v``
 sign-off                      ``signoff/ulva_fec_b1.toml``, with the A0 limits
 base-layer XOR                ``scripts/check_base_xor.py``
@@ -252,18 +261,22 @@ On the routed A0 of run base-10 the ECO made the same choices (decode active low
 ``b1_no_convergence_next`` and the A0 net ``net21214``. The first repair pass found it with 18
 more markers on the ECO's nets (three corner spacing misses on M3, and end-of-line markers on
 two ECO nets beside the spare group), and its route stopped on a scan enable pin far from the
-ECO that had no access point (DRT-1231). ``make b1-eco`` stops there. The B1 that was signed
-off on base-10 is the ECO's route before repair, taken through fill and GDS by hand, with the
-short. Its base-layer XOR is clean on 17 layers. The record "B1 on the routed A0 of base-10"
-in ``runs/`` gives the lines.
+ECO that had no access point (DRT-1231). The B1 that was signed off whole on base-10 is the
+ECO's route before repair, taken through fill and GDS by hand, with the short. Its base-layer
+XOR is clean on 17 layers. The stop came from running the check and the route of a pass in
+one session; with each in a session of its own, held guides kept, and the named A0 nets
+released too, the repair was clean after three routed passes, and sign-off's routing, DRC and
+LVS checks passed on the result. The record "B1 on the routed A0 of base-10" in ``runs/``
+gives the lines.
 
 Open items
 ----------
 
 - The router sees the corner spacing rule only between nets that it may move. The base-4
   trial B1 kept five misses between new and held wires, the B1 of base-9 two, and the B1 of
-  base-10 three and a short. The route repair that should clear them stops on base-10 with
-  DRT-1231 on a pin far from the ECO, for a reason not yet found, so B1 is not clean.
+  base-10 three and a short. On base-10 the route repair cleared them in three passes, and
+  sign-off's routing, DRC and LVS checks then passed ("B1 on the routed A0 of base-10" in
+  ``runs/``); the whole sign-off of B1 has not yet run on a repaired route.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

@@ -445,7 +445,7 @@ if {![design_is_routed]} {
 
 # ROUTED ECO
 # Fill and supplies follow in eco/b1_fill.tcl, after the route repair of
-# eco/b1_repair.tcl, which reads the names of the nets routed here.
+# flow/route_repair.tcl, which reads the names of the nets routed here.
 write_db $::env(RESULTS_DIR)/6_0_eco.odb
 set stream [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 foreach net $touched { puts $stream [$net getName] }

@@ -1,6 +1,6 @@
 # B1 FILL AND SUPPLIES
 # The last step of the B1 ECO, on the database that the route repair left
-# clean (eco/b1_repair.tcl): metal fill as in the flow's 6_1_fill, and the
+# clean (flow/route_repair.tcl): metal fill as in the flow's 6_1_fill, and the
 # supplies of the spare cells that the ECO used.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(FILL_IN_DB)

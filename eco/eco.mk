@@ -40,26 +40,16 @@ b1-synth: b1-rtl
 	$(B1_ORFS) synth
 
 # The ECO's held route is checked and repaired around its nets in passes of
-# eco/b1_repair.tcl, at most B1_REPAIR_PASSES of them, before fill.
-B1_REPAIR_PASSES ?= 4
+# flow/route_repair.tcl (route_repair_loop in flow/flow.mk) before fill.
 
 b1-eco:
 	test -f $(A0_RESULTS)/6_final.odb || { echo "A0 has no routed database: run make final first" >&2; exit 1; }
 	$(B1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b1_eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_BASE_DB=$(A0_RESULTS)/6_final.odb
 	cp $(B1_RESULTS)/6_0_eco.odb $(B1_RESULTS)/6_0_repair_0.odb
 	cp $(B1_RESULTS)/6_0_eco_nets.txt $(B1_RESULTS)/6_0_repair_nets.txt
-	pass=1; while :; do rm -f $(B1_RESULTS)/6_0_repair_status; \
-	  $(B1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b1_repair.tcl RUN_LOG_NAME_STEM=6_0_repair_$$pass REPAIR_PASS=$$pass \
-	    REPAIR_IN_DB=$(B1_RESULTS)/6_0_repair_$$((pass - 1)).odb REPAIR_OUT_DB=$(B1_RESULTS)/6_0_repair_$$pass.odb \
-	    REPAIR_NETS=$(B1_RESULTS)/6_0_repair_nets.txt REPAIR_STATUS=$(B1_RESULTS)/6_0_repair_status || exit 1; \
-	  if grep -qx clean $(B1_RESULTS)/6_0_repair_status; then break; fi; \
-	  if [ $$pass -ge $(B1_REPAIR_PASSES) ]; then \
-	    echo "B1 route repair not clean after $$pass passes" >&2; exit 1; \
-	  fi; \
-	  pass=$$((pass + 1)); \
-	done; \
+	$(call route_repair_loop,$(B1_ORFS),$(B1_RESULTS),6_0_repair)
 	$(B1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/b1_fill.tcl RUN_LOG_NAME_STEM=6_0_fill \
-	  FILL_IN_DB=$(B1_RESULTS)/6_0_repair_$$((pass - 1)).odb ECO_BASE_DB=$(A0_RESULTS)/6_final.odb
+	  FILL_IN_DB=$(B1_RESULTS)/6_0_repair_clean.odb ECO_BASE_DB=$(A0_RESULTS)/6_final.odb
 	cp $(B1_RESULTS)/6_1_fill.sdc $(B1_RESULTS)/6_final.sdc
 	$(B1_ORFS) do-6_report do-gds
 

@@ -67,6 +67,49 @@ source $::env(FLOW_DIR)/port_clocks.tcl
 # are 10% and 5 ps, so that the ECO stays small.
 set ::env(SLEW_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 5
+
+# CLOCK LEAVES
+# repair_design leaves clock nets alone. A leaf buffer whose sinks see more
+# than ECO_CLOCK_SLEW at SS takes the next larger buffer of its family. Sign-off
+# judges clock slew at TT (60 ps); on base-10 two flops of one gate-2 leaf, a
+# BUFx8 driving 7 flops over 65.7 um and a balancing load, were at 61.2 ps.
+# This step runs ahead of the hold and setup repair, which then see the earlier
+# arrival at those sinks.
+proc upsize_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set larger {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> kind vt]} continue
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    # Leaves only: a net that clocks registers. Balancing pads and trunk
+    # buffers keep their sizes, which the tree's balance rests on.
+    set worst 0.0
+    set leaf 0
+    foreach pin [get_pins -of_objects [sta::find_net [$net getName]] -filter "direction == input"] {
+      set sink [[sta::sta_to_db_pin $pin] getInst]
+      if {[regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} { set leaf 1 }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {!$leaf || $worst <= $limit} continue
+    set at [lsearch -exact $larger $kind]
+    if {$at < 0 || $at == [llength $larger] - 1} {
+      utl::warn FLW 955 [format "Clock buffer %s (%s) drives %.1f ps at SS and has no larger size." [$inst getName] $master $worst]
+      continue
+    }
+    set bigger [lindex $larger [expr {$at + 1}]]_ASAP7_75t_$vt
+    replace_cell [$inst getName] $bigger
+    utl::info FLW 956 [format "Clock buffer %s: %s to %s, sink slew %.1f ps at SS." [$inst getName] $master $bigger $worst]
+    incr resized
+  }
+  utl::info FLW 957 "$resized clock buffers upsized."
+}
+upsize_clock_leaves $::env(ECO_CLOCK_SLEW)
+
 repair_design_helper
 
 # Hold repair is bounded by its buffer count. With extracted parasitics it
@@ -76,8 +119,12 @@ repair_design_helper
 if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
   utl::warn FLW 952 "Hold repair stopped: $message"
 }
+# Every wire is routed again after the ECO (flow/eco_route.tcl), so setup
+# is repaired to 10 ps above the target. On base-10, 300 iterations at no
+# margin took setup from -60.0 to -0.5 ps in 29 seconds.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing_helper -setup -max_iterations 300
+set ::env(SETUP_SLACK_MARGIN) 10
+repair_timing_helper -setup -max_iterations 2000
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # LEGALISATION
@@ -128,46 +175,9 @@ utl::info FLW 951 "ECO touched [dict size $touched] nets."
 global_route -end_incremental
 restore_clock_rules $lifted
 
-# ROUTING
-# Only the touched nets are routed, every other net is held as it is
-# (flow/held_route.tcl). A plain detailed_route of the ECO on base-7 held
-# 44 GB with 11,955 violations at 30% of its first pass and was stopped.
-# Pin access is computed while every net is still a signal net, so that new
-# and resized cells have access points; the router then uses them as they
-# are, since its own pin access crashed on held nets in the B1 ECO.
-source $::env(FLOW_DIR)/held_route.tcl
-
-# GRID
-# A database whose floorplan came before cb4b23c joins the M1 and M2 rails
-# by a V1 cut at the least pitch all along (4.37 million cuts on base-9),
-# which cost its detailed route about 12 GB. The grid is built again from
-# flow/pdn_grid.tcl, which cuts every 0.54 um and is otherwise the same, and
-# every supply pin is checked against it (flow/check_grid.tcl). Fewer cuts
-# take metal away, but the new cuts need not sit where old ones were, so
-# sign-off's routing check and DRC judge the result.
-pdngen -ripup
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-source $::env(FLOW_DIR)/pdn_grid.tcl
-pdngen
-global_connect
-source $::env(FLOW_DIR)/check_grid.tcl
-
-pin_access
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -no_pin_access]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-held_route::route [dict values $touched] $::env(OBJECTS_DIR)/5_4_eco_routed.def $route_args
-if {![design_is_routed]} {
-  utl::error FLW 953 "The timing ECO left unrouted nets."
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# EXTRACTED PARASITICS AFTER
-extract_to_spef $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
-report_slack "After the ECO"
+# The database goes to the route (flow/eco_route.tcl) with the touched nets'
+# new guides and every other net's guides from the flow's global route.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt w]
+foreach name [dict keys $touched] { puts $stream $name }
+close $stream

@@ -87,12 +87,41 @@ route: cts
 
 # TIMING ECO
 # What the repairs at placement parasitics left is repaired on the routed
-# database with extracted parasitics, and the touched nets are routed again.
-# The result replaces the routed database ahead of fill and GDS. Its route
-# has not converged on a full-size run (runs/eco_base9.rst), so it is not a
-# step of make final or make signoff; it is run by hand with make eco-timing.
+# database with extracted parasitics (flow/eco_timing.tcl), and the block is
+# routed again from its guides (flow/eco_route.tcl). Filler cells and the
+# slack after the ECO come last (flow/eco_finish.tcl). The result replaces
+# the routed database ahead of fill and GDS.
+#
+# A leaf clock buffer whose sinks see more than ECO_CLOCK_SLEW ps of slew at
+# SS is upsized by the ECO (sign-off's limit is 60 ps at TT).
+ECO_CLOCK_SLEW ?= 60
+ROUTE_REPAIR_PASSES ?= 6
+
+# Passes of flow/route_repair.tcl after the held route of the B1 ECO
+# (eco/eco.mk): a check around the nets listed in
+# $(2)/$(3)_nets.txt on $(2)/$(3)_0.odb, and a route of the nets that its
+# markers name, until a check is clean. $(1) is the flow's make command. The
+# clean database is $(2)/$(3)_clean.odb.
+route_repair_loop = pass=1; while :; do rm -f $(2)/$(3)_status; \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$(3)_$${pass}_check REPAIR_PASS=$$pass \
+    REPAIR_STEM=$(3) REPAIR_STEP=check REPAIR_IN_DB=$(2)/$(3)_$$((pass - 1)).odb REPAIR_RELEASE=$(2)/$(3)_release.txt \
+    REPAIR_NETS=$(2)/$(3)_nets.txt REPAIR_STATUS=$(2)/$(3)_status || exit 1; \
+  if grep -qx clean $(2)/$(3)_status; then break; fi; \
+  if [ $$pass -gt $(ROUTE_REPAIR_PASSES) ]; then \
+    echo "Route repair $(3) not clean after $(ROUTE_REPAIR_PASSES) passes" >&2; exit 1; \
+  fi; \
+  $(1) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=$(3)_$${pass}_route REPAIR_PASS=$$pass \
+    REPAIR_STEM=$(3) REPAIR_STEP=route REPAIR_IN_DB=$(2)/$(3)_$$((pass - 1)).odb REPAIR_OUT_DB=$(2)/$(3)_$$pass.odb \
+    REPAIR_RELEASE=$(2)/$(3)_release.txt \
+    REPAIR_NETS=$(2)/$(3)_nets.txt REPAIR_STATUS=$(2)/$(3)_status || exit 1; \
+  pass=$$((pass + 1)); \
+done; \
+cp $(2)/$(3)_$$((pass - 1)).odb $(2)/$(3)_clean.odb
+
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish ECO_FINISH_IN_DB=5_4_eco_routed.odb
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 eco-timing: route

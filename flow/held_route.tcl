@@ -9,8 +9,9 @@
 # It is made special and its wires are detached, and those of its shapes that
 # lie within 5 um of a touched net's guides are copied into special wires for
 # the router to keep clear of. Its guides go, because the router rejects guides of
-# special nets. After the route the copies go, and the held nets get their own
-# wires back unchanged.
+# special nets; those of the nets near a touched net are put back after the
+# route. After the route the copies go, and the held nets get their own wires
+# back unchanged.
 
 namespace eval held_route {
   variable zone
@@ -126,6 +127,7 @@ proc held_route::route {touched def_file route_args} {
   set path_shape [odb::dbWirePathShape]
 
   set held {}
+  set saved_guides {}
   set detached {}
   set copied 0
   set copied_shapes 0
@@ -134,9 +136,11 @@ proc held_route::route {touched def_file route_args} {
     if {[$net isSpecial] || $net in $touched} continue
     lappend held $net
     $net setSpecial
-    $net clearGuides
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL"} {
+      $net clearGuides
+      continue
+    }
     set shapes [wire_shapes $wire]
     foreach patch [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}] {
       lappend shapes [list wire {*}$patch]
@@ -163,6 +167,20 @@ proc held_route::route {touched def_file route_args} {
         odb::dbSBox_create $copy {*}[lrange $shape 1 5] NONE
       }
     }
+
+    # A net near the touched ones keeps its guides for a later pass of
+    # flow/route_repair.tcl, which may route it again: the incremental global
+    # route gives no guides to a net that has none.
+    if {$copy ne "NULL"} {
+      set kept {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      lappend saved_guides $net $kept
+    }
+    $net clearGuides
   }
   utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, $copied_shapes shapes copied, with $patched patches."
 
@@ -173,4 +191,12 @@ proc held_route::route {touched def_file route_args} {
     $net clearSpecial
   }
   foreach {wire net} $detached { $wire attach $net }
+  foreach {net kept} $saved_guides {
+    foreach guide $kept {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper at_term
+      set made [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x0 $y0 $x1 $y1] $congested]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $at_term
+    }
+  }
 }

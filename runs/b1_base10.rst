@@ -91,3 +91,53 @@ The four routing misses are exactly the short and the three corner spacing misse
 first repair pass named, so the pass's check agrees with sign-off here, and its end-of-line
 markers on the two ECO nets are not sign-off misses. The LVS and DRC misses are now pending
 rows with the routing one.
+
+Route repair in sessions of its own
+-----------------------------------
+
+Cause of the DRT-1231 stop: the router loads the design at its first command in a session and
+keeps it. The repair pass ran its check (``check_drc``) before the held route, so the router
+had loaded every net as routable, and the route then worked over the whole die (27.8 GB at a
+fifth of its first pass, against 4 GB for the ECO's own route) and stopped at a pin far from
+the ECO. The check and the route of a pass now run in sessions of their own
+(``flow/route_repair.tcl``, ``REPAIR_STEP``). Three more changes came from the trials that
+followed, all on the base-10 A0 from ``/work/main`` (``make b1-eco FLOW_VARIANT=base10``):
+
+- The held route dropped the guides of every held net, and the incremental global route gives
+  none to a net that has none, so four A0 nets released by a pass stayed unrouted
+  (ODB-0232). Guides of held nets near a touched net are now kept and put back.
+- The short between ``b1_no_convergence_next`` and the held scan net ``scan_chain_7_38196``
+  lies on the access point of the spare's D pin, which A0 routed over while the pin was
+  unused. Released A0 nets are routed again too (clock nets excepted).
+- Routing only the named nets left new corner spacing misses against held ECO nets (4, 6 and
+  3 markers named an ECO net in three passes when only they were released, 19, 11, 10 and 7
+  before the sessions were split). Markers of one net alone (end-of-line and spacing markers
+  at pins, 11 to 26 a pass, none a sign-off miss on base-10) are logged and left to the DRC
+  deck.
+
+With every ECO net routed again in each pass, the passes went::
+
+    [INFO FLW-1015] Pass 1: 4 markers name a net of the ECO, 5 name only A0 nets, 26 name one net alone.
+    [INFO FLW-1009] Pass 1: 32 nets routed again.
+    [INFO FLW-1015] Pass 2: 6 markers name a net of the ECO, 5 name only A0 nets, 11 name one net alone.
+    [INFO FLW-1009] Pass 2: 38 nets routed again.
+    [INFO FLW-1015] Pass 3: 3 markers name a net of the ECO, 5 name only A0 nets, 11 name one net alone.
+    [INFO FLW-1009] Pass 3: 41 nets routed again.
+    [INFO FLW-1015] Pass 4: 0 markers name a net of the ECO, 5 name only A0 nets, 11 name one net alone.
+    [INFO FLW-1004] Pass 4: no marker around the 41 nets of the ECO.
+
+``make b1-eco`` then ran through fill, report and GDS, about 22 minutes in all at 5.3 GB peak.
+Sign-off's routing, DRC and LVS checks on that B1 (``signoff run signoff/ulva_fec_b1.toml -D
+a0=base10 --only routing,drc,lvs -j 4``) found no miss: each failed only because its pending
+row had nothing left to cover::
+
+    FAIL  lvs          7 of 8 items passed, 157 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:lvs: remove the row
+    FAIL  routing      5 of 6 items passed, 519 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1301 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:drc: remove the row
+
+The committed script routes again only the ECO nets whose wires come within 2 um of a marker,
+not every ECO net as in this trial, so that a larger ECO keeps its passes small; that version
+has not yet run on a B1.

@@ -55,12 +55,17 @@ ci: model-test
 
 # FULL SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the sign-off command and
-# the own checks, then revision B1 on the A0 database and its views. Each
-# runs to the end, and the target fails if any failed.
+# the own checks beside revision B1 on the A0 database (its ECO, sign-off and
+# base-layer XOR, logged to build/b1-signoff.log), then B1's views. Each runs
+# to the end, and the target fails if any failed.
+B1_JOBS ?= 6
+
 signoff: final views
 	status=0; \
+	$(MAKE) --no-print-directory b1-signoff JOBS=$(B1_JOBS) > build/b1-signoff.log 2>&1 & b1=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulva_fec || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory b1-signoff || status=1; \
+	wait $$b1 || status=1; \
+	tail -n 60 build/b1-signoff.log; \
 	$(MAKE) --no-print-directory b1-views || status=1; \
 	exit $$status

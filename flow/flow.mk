@@ -127,7 +127,7 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco-timing: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb
 
-final: route
+final: eco-timing
 	$(ORFS) finish
 	$(call clock_reports,6_final)
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=6_final RUN_LOG_NAME_STEM=6_pictures

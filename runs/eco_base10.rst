@@ -1,0 +1,98 @@
+Post-route timing ECO on base-10
+================================
+
+The timing ECO ran on the finished route of base-10 (``route_base10.rst``) in variant
+``base10e``, a copy of base-10's results, from ``/work/main``::
+
+    make <results>/base10e/5_4_eco.odb FLOW_VARIANT=base10e
+
+Repair
+------
+
+The repair session (``flow/eco_timing.tcl``) reads the routed database with its own
+extraction, one SPEF for each corner. Before the ECO it measured what sign-off had measured on
+base-10::
+
+    [INFO FLW-0950] Routed, before the ECO at slow: setup -60.0 ps, hold -13.1 ps.
+    [INFO FLW-0950] Routed, before the ECO at fast: setup 113.2 ps, hold -45.3 ps.
+
+It upsized five leaf clock buffers whose sinks saw more than 60 ps of slew at SS, among them
+the gate-2 leaf whose two flops missed sign-off's clock slew limit at TT (61.2 ps)::
+
+    [INFO FLW-0956] Clock buffer clkbuf_leaf_15_u_engine.g_gate\[2\].u_gate.gclk: BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_L, sink slew 73.2 ps at SS.
+
+Then slew (10% margin), hold (5 ps margin) and setup were repaired:
+
+=====================  ======================  ======================
+step                   first try               second try
+=====================  ======================  ======================
+slew misses found      26, 15 buffers          26, 15 buffers
+hold endpoints found   48, 132 buffers         48, 132 buffers
+setup margin           0 ps, 300 iterations    10 ps, 2,000 iterations
+setup repair           114 resized, 9 cloned   201 resized, 12 cloned, 11 buffers
+setup at SS after      -0.5 ps                 +7.2 ps
+nets touched           553                     753
+=====================  ======================  ======================
+
+Slack after repair is that of the session, where the touched nets carry estimated wires.
+
+Held route of the touched nets (first try)
+-------------------------------------------
+
+The first try routed only the touched nets, every other net held (``flow/held_route.tcl``),
+in a session of its own, so that the router loaded only the touched nets as routable. (On
+base-9 the route had worked over the whole die because ``pin_access`` ran in the same
+session before it.) The 553 nets lay all over the die, and 87,965 held nets came within 5 um
+of them (1.96 million shapes copied). The router went from 2,139 violations to 41 in six
+iterations and then stood between 40 and 68 for eleven more, at up to four minutes and 33 GB
+each. It was stopped, then run again with at most eight iterations, which ended at 41 (33
+shorts on M2 and M3 where a new cell's pin lies under a held wire, 6 end-of-line, 2 spacing).
+
+The first pass of the route repair (``flow/route_repair.tcl``) then checked one box over the
+whole die::
+
+    [INFO FLW-1003] Pass 1, box 0 (6.4, -4.8)-(305.3, 197.4) um: 1685 markers.
+    [INFO FLW-1015] Pass 1: 290 markers name a net of the ECO, 176 name only A0 nets, 1219 name one net alone.
+
+Of the 290, 247 are corner spacing misses between new wires and held wires, which the router
+does not see against held copies, and 33 are the shorts. The pass released 682 nets, and its
+route was at 3,589 violations after the first iteration when it was stopped. Held routing
+serves an ECO whose nets lie in a few small regions, as in B1, and not one spread over the
+die.
+
+Route of the whole block (second try)
+-------------------------------------
+
+The second try removes every signal wire and routes the whole block again from its guides
+(``flow/eco_route.tcl``): the touched nets' guides come from the ECO's incremental global
+route, all others from the flow's. This is the flow's own detailed route on the repaired
+netlist, so the setup repair keeps 10 ps of margin for the difference between the wires it
+was measured on and the new ones.
+
+The route of the whole block took 1 h 34 min at 14 threads and peaked at 33.6 GB, much as the
+flow's own route of base-10 (1 h 36 min, 34.8 GB), and went from 47,494 violations to 7,348,
+5,141, 127, 4 and 0. The ECO's last session (``flow/eco_finish.tcl``) put the filler cells
+back and read its own extraction::
+
+    [INFO FLW-0950] After the ECO at slow: setup -49.0 ps, hold 11.0 ps.
+    [INFO FLW-0950] After the ECO at fast: setup 124.0 ps, hold 1.6 ps.
+
+=================  ================  ==================
+at SS / FF         base-10 routed    after the ECO
+=================  ================  ==================
+setup, SS          -60.0 ps          -49.0 ps
+hold, SS           -13.1 ps          +11.0 ps
+hold, FF           -45.3 ps          +1.6 ps
+setup TNS, SS      -3,802 ps         -208 ps
+=================  ================  ==================
+
+Hold is met, but setup lost 56 ps between the repair session (+7.2 ps) and the routed result.
+The worst path after the ECO (``u_engine.u_forward.out_data[241]`` to
+``u_engine.g_lane[30].u_lane.v2c_large_5``) has the same cells, places and data wires as
+before: the 78 um net from ``place13539`` (BUFx2) to ``_175207_`` carries 27.3 fF in the
+extraction before the ECO and 27.6 fF after it. What moved is the clock. The route of the
+whole block also routes every clock net again, and the launch flop is now clocked 71 ps after
+the capture flop (488.5 ps against 417.7 ps), through the long lines of the balancing pads
+(``clock_pad_cts_clk_2_583343_0`` at 77.8 ps). The next change is to keep the clock nets'
+wires through the ECO's route, so that only the data nets and the few clock nets whose
+drivers the ECO resized are routed again.

@@ -86,13 +86,18 @@ hold, FF           -45.3 ps          +1.6 ps
 setup TNS, SS      -3,802 ps         -208 ps
 =================  ================  ==================
 
-Hold is met, but setup lost 56 ps between the repair session (+7.2 ps) and the routed result.
-The worst path after the ECO (``u_engine.u_forward.out_data[241]`` to
-``u_engine.g_lane[30].u_lane.v2c_large_5``) has the same cells, places and data wires as
-before: the 78 um net from ``place13539`` (BUFx2) to ``_175207_`` carries 27.3 fF in the
-extraction before the ECO and 27.6 fF after it. What moved is the clock. The route of the
-whole block also routes every clock net again, and the launch flop is now clocked 71 ps after
-the capture flop (488.5 ps against 417.7 ps), through the long lines of the balancing pads
-(``clock_pad_cts_clk_2_583343_0`` at 77.8 ps). The next change is to keep the clock nets'
-wires through the ECO's route, so that only the data nets and the few clock nets whose
-drivers the ECO resized are routed again.
+Hold is met, but setup did not reach what the repair session reported (+7.2 ps). The worst
+path after the ECO (``u_engine.u_forward.out_data[241]`` to
+``u_engine.g_lane[30].u_lane.v2c_large_5``, -49.0 ps) was read again on the database before
+the ECO with the extraction that the session had read (``report_checks`` in a session of its
+own): it was at -51.4 ps there, with the same cells, places and clock arrivals (launch 489.8
+ps, capture 418.5 ps; 488.5 and 417.7 ps after the ECO), and its 78 um net from ``place13539``
+(BUFx2) to ``_175207_`` carried 27.6 fF before and 27.6 fF after. The ECO did not touch this
+path, so the route of the whole block is not what lost the setup: the session counted as met
+a path that was 51 ps short. Every repair in the session warns ``[WARNING EST-0027] no
+estimated parasitics. Using wire load models.``, so each net that the resizer changes is
+timed from wire load models, with no wire. Whether that alone made the session's figure
+wrong was not checked. The next change is to make global-route estimates the resizer's
+source (``estimate_parasitics -global_routing``) before the extraction is read, and to
+report the worst paths in the session after repair, on the same parasitics as the figure
+before it.

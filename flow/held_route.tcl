@@ -9,8 +9,7 @@
 # It is made special and its wires are detached, and those of its shapes that
 # lie within 5 um of a touched net's guides are copied into special wires for
 # the router to keep clear of. Its guides go, because the router rejects guides of
-# special nets; those of the nets near a touched net are put back after the
-# route. After the route the copies go, and the held nets get their own wires
+# special nets, and are put back after the route. After the route the copies go, and the held nets get their own wires
 # back unchanged.
 
 namespace eval held_route {
@@ -136,11 +135,21 @@ proc held_route::route {touched def_file route_args} {
     if {[$net isSpecial] || $net in $touched} continue
     lappend held $net
     $net setSpecial
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      $net clearGuides
-      continue
+    # Every held net keeps its guides for a later pass of
+    # flow/route_repair.tcl, which may route it again: the incremental global
+    # route gives no guides to a net that has none. Keeping only those of
+    # nets near the touched ones left a net that the second pass named
+    # unrouted on the B1 of base-10e.
+    set kept {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
+    if {[llength $kept]} { lappend saved_guides $net $kept }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
     set shapes [wire_shapes $wire]
     foreach patch [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}] {
       lappend shapes [list wire {*}$patch]
@@ -168,19 +177,6 @@ proc held_route::route {touched def_file route_args} {
       }
     }
 
-    # A net near the touched ones keeps its guides for a later pass of
-    # flow/route_repair.tcl, which may route it again: the incremental global
-    # route gives no guides to a net that has none.
-    if {$copy ne "NULL"} {
-      set kept {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      }
-      lappend saved_guides $net $kept
-    }
-    $net clearGuides
   }
   utl::info FLW 984 "Held [llength $held] nets for the route, $copied of them near a touched net, $copied_shapes shapes copied, with $patched patches."
 

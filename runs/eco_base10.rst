@@ -101,3 +101,8 @@ wrong was not checked. The next change is to make global-route estimates the res
 source (``estimate_parasitics -global_routing``) before the extraction is read, and to
 report the worst paths in the session after repair, on the same parasitics as the figure
 before it.
+
+A first try of that change, on a copy of base-10 (variant ``base10f``), read the extraction
+again over the global-route estimates and measured the same slack (-60.0 ps setup and -13.1
+ps hold at SS, -45.3 ps hold at FF), but ``repair_design`` then stopped at once with
+``[ERROR EST-0104] inconsistent parasitics state``. The change is not in the script.

@@ -135,15 +135,16 @@ ROM generator import it) and `pytest`.
 | `make grt` | global route of the placed design, with the congestion map |
 | `make clock-spread` | every clock sink's late arrival at SS and its tree path, summarized by clock, gate and SRAMs (`SPREAD_STAGE=4_cts`, `5_1_grt` or `6_final`) |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
-| `make final` | clock tree, routing, fill and GDS (detailed routing at `ROUTE_CORES`, 14 threads); the post-route timing ECO is not a step of it |
+| `make final` | clock tree, routing, the post-route timing ECO (repair on extracted parasitics, then the whole block routed again), fill and GDS (detailed routing at `ROUTE_CORES`, 14 threads) |
 | `make final-noeco` | the routed database as it was before the timing ECO, finished to GDS as variant `noeco` |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on a variant's final results |
 | `make b1` | the B1 patch on a copy of the RTL, and the B1 ECO on the A0 routed database of `FLOW_VARIANT` |
 | `make b1-signoff`, `make b1-views` | B1's whole sign-off and base-layer XOR, and its hand-off views |
 | `make b1-ready-paths` | slack of the paths through B1's `in_ready` register at SS and FF |
+| `make eco-timing` | the post-route timing ECO alone, on the routed database of `FLOW_VARIANT` |
 | `make finish-only` | fill, final report and GDS of a routed database, without the timing ECO |
-| `make signoff` | the whole flow, `signoff run`, the own checks and B1's sign-off, outside CI |
+| `make signoff` | the whole flow, `signoff run` and the own checks beside B1's ECO and sign-off, outside CI |
 
 `.ci/run` installs what the tests need and calls `make ci`.
 

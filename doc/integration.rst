@@ -10,10 +10,9 @@ test pins are on the west edge. The die is 311.04 x 194.40 um and holds ten SRAM
 are routed on M2 to M7, and the supply pins are on M9.
 
 Revision A0 is the base tapeout with spare cells, and B1 is a metal-only change on the A0
-database. Neither revision is signed off yet. The views come from run base-9, the first routed
-database of the RTL with the channel port registers beside each SRAM stack. Base-9 was routed and
-finished to GDS without its post-route timing ECO, and the figures below name the run that gave
-them. What the ports do is specified in the interface specification. This note
+database. Neither revision is signed off yet. The views come from run base-10e, which is run
+base-10 (the present RTL, synthesis to GDS in one run) after its post-route timing ECO, and the
+figures below name the run that gave them. What the ports do is specified in the interface specification. This note
 repeats only what the top needs.
 
 Pins
@@ -120,7 +119,7 @@ with ``pclk`` stopped the output port stalls at the second status beat.
 
 Each clock has a tree of BUFx12f buffers under a BUFx24 root. ``flow/clock_balance.tcl`` then
 pads early branches with BUFx4f chains and slows some buffers down to BUFx8, once after the tree
-is built and again after the SRAMs are hung. On base-9, as on base-7, the four clock gates of the
+is built and again after the SRAMs are hung. On base-10e, as on base-9, the four clock gates of the
 lane groups are sinks of the ``clk`` tree, and the spare flops are leaves of their clock's tree.
 Each SRAM clock pin hangs on a separate buffer, tapped from the tree where the SRAM is clocked
 about 80 ps ahead of the median register at SS. The block plan (section Clock trees) allows each
@@ -136,34 +135,33 @@ Insertion delay from the clock pin, late arrivals at SS:
      - ``pclk`` (ps)
      - run
    * - register clock pins, routed
-     - 431.7 to 541.9
-     - 287.4 to 344.5
-     - base-9, clock report
+     - 469.5 to 553.2
+     - 286.2 to 327.2
+     - base-10e, clock report
    * - SRAM clock pins, routed
-     - 373.7 to 431.2
+     - 412.7 to 463.2
      - no SRAMs
-     - base-9, clock report
+     - base-10e, clock report
    * - mean of the register clock pins, routed
-     - 423.9
-     - 282.7
-     - base-9, sign-off
+     - 456.6
+     - 281.5
+     - base-10e, sign-off
    * - routed register skew
-     - 110.2
-     - 57.1
-     - base-9, clock report
+     - 83.7
+     - 40.9
+     - base-10e, clock report
 
 The clock report is that of the finished database, with each corner in its own session. The mean
 is sign-off's, taken midway between the early and the late arrival of each register.
 
-The clock trees are still being closed. On base-9 both clocks miss the 50 ps skew budget. Of the
-``clk`` registers, 12,239 lie within 437.6 to 484.5 ps, but 49 sinks under four leaves of the
-clock gate of lane group 1 arrive after 490 ps. The latest of them, at 541.9 ps, is over the
-500 ps insertion budget. The ``clk`` port registers meet their own limit. At SS they lie within
-14.9 ps of the mean against the 45.5 ps (5% of the period) that sign-off allows. The insertion
-will change with the next routed run, so the top should take it from the clock-tree-path arcs of
-the Liberty models delivered with each database rather than from this table. At the fast corner
-the register clock pins of base-9 are reached 270.3 to 358.9 ps after the ``clk`` pin (88.6 ps of
-skew) and 183.7 to 230.4 ps after the ``pclk`` pin (46.7 ps).
+The clock trees are still being closed. On base-10e ``pclk`` meets the 50 ps skew budget and
+``clk`` misses it, and the latest ``clk`` register, at 553.2 ps, is over the 500 ps insertion
+budget. The ``clk`` port registers meet their own limit. At SS they lie within 11.4 ps of the
+mean against the 45.5 ps (5% of the period) that sign-off allows. The insertion will change with
+the next routed run, so the top should take it from the clock-tree-path arcs of the Liberty
+models delivered with each database rather than from this table. At the fast corner the register
+clock pins of base-10e are reached 296.9 to 378.4 ps after the ``clk`` pin (81.5 ps of skew) and
+184.7 to 214.0 ps after the ``pclk`` pin (29.3 ps).
 
 Resets
 ------
@@ -196,9 +194,9 @@ A port budget is the share of the clock period that belongs to the logic outside
 an input it is the time from the outside register's clock edge to the pin, and for an output it
 is the time the outside needs from the pin to its capturing edge. The minimum is 0 ps throughout.
 The budgets count from the mean clock arrival of the block's registers, not from the clock pin.
-On base-9 sign-off puts this mean 423.9 ps after the ``clk`` pin at SS, midway between early and
-late arrival. The post-route timing ECO session on base-9 measured the mean late arrival at SS as
-454.2 ps and found none of the 356 port registers far enough from it to move. The budgets hold at
+On base-10e sign-off puts this mean 456.6 ps after the ``clk`` pin at SS, midway between early and
+late arrival. The post-route timing ECO session on base-10 measured the mean late arrival at SS as
+489.8 ps and found none of the 356 port registers far enough from it to move. The budgets hold at
 the top only when the top clocks the block's ``clk`` pin early enough for its port registers and
 their partners outside to see the same edge.
 
@@ -312,8 +310,8 @@ enter both models through their typical view.
 - Each model reads the SPEF extracted in its session. The kit has one set of extraction rules,
   so the SPEF files of the two corners differ only in their names. The script gives the cuts the
   platform's resistances, because the technology LEF gives them none.
-- In the base-9 models the clock-to-output of ``in_ready`` is 788.5 ps at the slow corner and
-  481.7 ps at the fast corner (rising output, smallest load of the table), counted from the
+- In the base-10e models the clock-to-output of ``in_ready`` is 824.3 ps at the slow corner and
+  511.5 ps at the fast corner (rising output, smallest load of the table), counted from the
   ``clk`` pin.
 - Sign-off does not compare the models with the layout.
 
@@ -350,9 +348,9 @@ per 256x64 macro on top of the standard cells' power from the workload run.
 =================  =============  ========================
 figure             value          run
 =================  =============  ========================
-static drop, VDD   1.70%          base-9, sign-off
-static drop, VSS   1.78%          base-9, sign-off
-total power        111.8 mW       base-9, sign-off
+static drop, VDD   1.70%          base-10e, sign-off
+static drop, VSS   1.79%          base-10e, sign-off
+total power        111.6 mW       base-10e, sign-off
 =================  =============  ========================
 
 Sign-off feeds each net at its M9 pins as ideal sources. It takes power at its default corner,
@@ -420,8 +418,8 @@ Revision B1
 -----------
 
 B1 rewires spare cells of the A0 database in M1 and above. No cell is added or moved, and the
-clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-9, its
-base-layer XOR against the A0 GDS of base-9 was clean on 17 layers. The change used one spare
+clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-10e, its
+base-layer XOR against the A0 GDS of base-10e was clean on 17 layers. The change used one spare
 group (14 gates and one ``pclk`` flop) out of 2,040 free spare gates and 68 free ``pclk`` spare
 flops. The top sees two changes.
 
@@ -498,9 +496,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the A0 database into ``build/flow/views/<variant>/``. The
-base-9 views were written with ``make -o final views FLOW_VARIANT=base9``. ``make b1-views``
-writes the same set for B1 into ``build/flow/views/b1``, and the B1 views there were written from
-B1 on base-9. The views are build results and are not kept in the repository. The A0 database
+base-10e views were written with ``make -o final -o eco-timing -o route views
+FLOW_VARIANT=base10e``. ``make b1-views``
+writes the same set for B1 into ``build/flow/views/b1``. The B1 views there were written from
+B1 on base-10 before its route repair, and have not been written for B1 on base-10e. The views are build results and are not kept in the repository. The A0 database
 (``6_final.odb``) and the B1 ECO script (``eco/b1_eco.tcl``) are handed over beside them.
 
 .. list-table::
@@ -513,7 +512,7 @@ B1 on base-9. The views are build results and are not kept in the repository. Th
    * - GDS
      - ``ulva_fec.gds``
      - ``6_final.gds`` of the flow
-     - Base-9 was finished without the timing ECO. There is no metal fill. The SRAM cells are
+     - Base-10e carries the post-route timing ECO. There is no metal fill. The SRAM cells are
        empty. DRC ran on a sample of windows.
    * - LEF
      - ``ulva_fec.lef``
@@ -551,28 +550,25 @@ The views contain no scan-chain description. The chains can be traced in the net
 What was not checked
 --------------------
 
-Neither revision is signed off. The whole sign-off of A0 on base-9 ended SIGNOFF OPEN with 25
-checks passed and three open. B1 on the same database ended SIGNOFF FAIL. It carries A0's three
-misses with A0's figures and also fails the routing check. The misses stand in
-``signoff/pending`` with these figures:
+Neither revision is signed off. The whole sign-off of A0 on base-10e ended SIGNOFF FAIL with 25
+checks passed. Its clocks check failed only because a pending row had nothing left to cover, and
+slack and electrical stay open. B1 on the same database ended SIGNOFF FAIL with 23 checks passed:
+routing, DRC, LVS and clocks failed only on pending rows with nothing left to cover, and it
+carries A0's two open misses with A0's figures. The misses stand in ``signoff/pending`` with
+these figures:
 
 ============  ==========================================================================
-check         base-9
+check         base-10e
 ============  ==========================================================================
-slack         setup -82.2 ps at SS (247 endpoints, worst into the port register
-              ``chan_a_wdata[182]`` beside the west channel stack), hold -30.2 ps at SS,
-              -45.6 ps at TT and -53.0 ps at FF (33 endpoints at FF, on scan inputs of lane
-              flops)
-clocks        clock slew 63.7 ps at TT against 60 ps (one lane flop), while the
-              port-register skew passes
-electrical    2 slew misses at SS (worst 0.335 ns against 0.32 ns), none at TT and FF
-routing (B1)  two corner spacing misses between a wire routed by the ECO and a held A0
-              wire, on M2 at (109.39, 20.89) um and on M3 at (19.90, 42.33) um
+slack         setup -49.0 ps at SS on 20 endpoints (TNS -208 ps), worst from
+              ``u_engine.u_forward.out_data[241]`` through a BUFx2 driving 78 um; hold met,
+              +1.6 ps at FF
+electrical    5 slew misses at SS on one net (worst 0.429 ns against 0.32 ns), a BUFx5
+              driving four loads about 120 um away
 ============  ==========================================================================
 
-On the worst setup path the launch clock arrives 58 ps after the capture clock, and the ``clk``
-tree still has 110.2 ps of routed register skew. Beyond these misses, the following has not been
-done or checked:
+The ``clk`` tree still has 83.7 ps of routed register skew. Beyond these misses, the following
+has not been done or checked:
 
 - The SRAM macros have typical views only. The figures that rest on them are estimates: the
   SRAM paths inside the block, the Liberty models, the power and the IR drop.
@@ -580,17 +576,16 @@ done or checked:
   port budgets with those of its neighbours, nor its Liberty models with its layout.
 - The drop of the chip's grid down to the four copies' M9 pins has not been analysed. Only static
   drop was measured, and current density is not judged.
-- Base-9 has no post-route timing ECO. The ECO now routes only the nets it touches and holds the
-  others (``flow/held_route.tcl``). It is being tried on base-9 and has no result yet. Views
-  after the ECO will differ inside the block, and the ports and pins will stay as they are.
-- On base-9 the DRC deck ran on 128 of the die's 640 windows, and 63,756 markers in 17 rules that
-  stock blocks also break were not judged. The kit has no antenna rules, and the router reported
-  no antenna violation.
+- The post-route timing ECO of base-10e left setup 49 ps short on 20 endpoints inside the
+  block. A next ECO will change the block's inside, and the ports and pins will stay as they
+  are.
+- On base-10e the DRC deck ran on 128 of the die's 640 windows, and 63,835 markers in 18 rules
+  that stock blocks also break were not judged. The kit has no antenna rules, and the router
+  reported no antenna violation.
 - There is no shift-mode Liberty model. The SPEF files per corner come from one set of rules,
   so they give the slow and fast models the same parasitics.
-- Corner spacing between new wires and held wires is caught only by sign-off's routing check and
-  a region check in the ECO script. On base-9 B1 has two such misses, and the fix (a second route
-  with the offending held nets released) is not yet made. Every check of B1's sign-off on base-9
-  ran, and those that apply passed apart from the misses above, DRC and gate-level simulation
-  among them. The ECO script has run on a new A0 synthesis (base-9), whose STATUS decode has the
-  opposite polarity, and it now reads the polarity from the decode cell.
+- Corner spacing between new wires and held wires is caught by the route repair's check after
+  the ECO's held route (``flow/route_repair.tcl``) and by sign-off's routing check. Markers of
+  one net alone are left to the DRC deck, which passed them on base-10e. The ECO script has run
+  on a new A0 synthesis (base-9), whose STATUS decode has the opposite polarity, and it now reads
+  the polarity from the decode cell.

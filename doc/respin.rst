@@ -275,8 +275,9 @@ Open items
 - The router sees the corner spacing rule only between nets that it may move. The base-4
   trial B1 kept five misses between new and held wires, the B1 of base-9 two, and the B1 of
   base-10 three and a short. On base-10 the route repair cleared them in three passes, and
-  sign-off's routing, DRC and LVS checks then passed ("B1 on the routed A0 of base-10" in
-  ``runs/``); the whole sign-off of B1 has not yet run on a repaired route.
+  sign-off's routing, DRC and LVS checks then passed. On the A0 after the timing ECO
+  (base-10e) the repair was clean after two routed passes, and B1's whole sign-off found no
+  routing, DRC or LVS miss ("B1 on the routed A0 of base-10" in ``runs/``).
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

@@ -242,3 +242,14 @@ committed state.
      - 0 (router)
      - 14,512
      - ``route_base10.rst``
+
+   * - base-10e
+     - base-10 with the post-route timing ECO of 5c240bf (repair on extracted parasitics, whole block routed again)
+     - GDS (``make eco-timing``, ``make finish-only``); sign-off figures
+     - -49.0
+     - -208
+     - met (+1.6 at FF)
+     - 0
+     - 0 (router)
+     - 14,532
+     - ``eco_base10.rst``

@@ -141,3 +141,40 @@ row had nothing left to cover::
 The committed script routes again only the ECO nets whose wires come within 2 um of a marker,
 not every ECO net as in this trial, so that a larger ECO keeps its passes small; that version
 has not yet run on a B1.
+
+B1 on base-10e
+--------------
+
+``make b1-eco FLOW_VARIANT=base10e A0_VARIANT=base10e`` ran on the A0 after the timing ECO
+(``eco_base10.rst``) with the committed route repair. Its first try stopped in the second pass:
+an A0 net that the pass named (``_081964_``) had lost its guides in the ECO's held route and
+stayed unrouted (ODB-0232), because only the guides of held nets near a touched net were kept.
+With every held net's guides kept (8139fa7) the passes went::
+
+    [INFO FLW-1015] Pass 1: 5 markers name a net of the ECO, 4 name only A0 nets, 17 name one net alone.
+    [INFO FLW-1009] Pass 1: 29 nets routed again.
+    [INFO FLW-1015] Pass 2: 2 markers name a net of the ECO, 14 name only A0 nets, 136 name one net alone.
+    [INFO FLW-1009] Pass 2: 4 nets routed again.
+    [INFO FLW-1015] Pass 3: 0 markers name a net of the ECO, 14 name only A0 nets, 136 name one net alone.
+    [INFO FLW-1004] Pass 3: no marker around the 35 nets of the ECO.
+
+The whole ``make b1-eco`` took 18 minutes. ``signoff run signoff/ulva_fec_b1.toml -D
+a0=base10e -j 7 --record`` from a clean worktree of 8139fa7 (49 minutes, beside A0's own
+checks and views)::
+
+    SIGNOFF FAIL ulva_fec_b1 (not signed off): 23 passed; failed: routing, drc, lvs, clocks; open: slack, electrical
+    FAIL  lvs          7 of 8 items passed, 485 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:lvs: remove the row
+    FAIL  routing      5 of 6 items passed, 2230 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 2721 s
+            fail pending/*: nothing fails under the pending row ulva_fec_b1:drc: remove the row
+    PASS  frozen       7 of 7 items passed, 375 s
+
+Routing, DRC, LVS and clocks have no miss left, and their rows are removed; slack (-49.0 ps)
+and electrical (5 slew pins) are A0's misses with A0's figures. ``make check-base-xor``::
+
+    BASE XOR PASS: no difference below M1 on 17 layers
+
+The ``in_ready`` paths were not read again on this B1 (``make b1-ready-paths`` needs B1's
+views, which were not written).

@@ -308,3 +308,18 @@ is still over it, and its latest sink (553.0 ps) is over the 500 ps insertion bu
 tail comes from a few long tree wires whose routed delay the estimate misses by about 50 ps.
 The next change is to balance on global-route parasitics, in a session of its own after the
 route as in the base-8 reading above, and not on the estimate. It has not been tried.
+
+After the timing ECO (base-10e)
+-------------------------------
+
+The post-route timing ECO (``eco_base10.rst``) upsized five leaf buffers from BUFx8 to BUFx10
+for clock slew and routed every net again from its guides, clock nets included. The tree is
+otherwise that of base-10::
+
+    clock  sinks  kind  early_min  early_max  late_min  late_max  skew  (slow, extracted, ps)
+    pclk     251  flop      248.2      287.5     286.2     327.2   40.9
+    clk    12288  flop      405.6      481.0     469.5     553.2   83.7
+    clk       10  sram      361.7      403.8     412.7     463.2   50.5
+
+Sign-off's clock slew check now passes. The skew moved by less than a picosecond on each
+clock, so the second route of the clock nets kept the tree's spread as it was.

@@ -106,3 +106,37 @@ A first try of that change, on a copy of base-10 (variant ``base10f``), read the
 again over the global-route estimates and measured the same slack (-60.0 ps setup and -13.1
 ps hold at SS, -45.3 ps hold at FF), but ``repair_design`` then stopped at once with
 ``[ERROR EST-0104] inconsistent parasitics state``. The change is not in the script.
+
+Whole sign-off of base-10e
+--------------------------
+
+``make finish-only FLOW_VARIANT=base10e`` took the ECO's database through fill, report and GDS
+(12 minutes), and ``signoff run signoff/ulva_fec.toml -D variant=base10e -j 8 --record`` ran
+from a clean worktree of 5c240bf (54 minutes)::
+
+    SIGNOFF FAIL ulva_fec (not signed off): 25 passed; failed: clocks; open: slack, electrical
+    FAIL  clocks       16 of 17 items passed, 2012 s
+            fail pending/*: nothing fails under the pending row ulva_fec:clocks: remove the row
+    setup/func/SS fail -0.049006 ns (at least 0), u_engine.u_forward.out_data[241]$_DFF_P_/QN to u_engine.g_lane[30].u_lane.v2c_large_5$_DFFE_PP_/D; 20 of 26447 endpoints miss, by 0.2079 ns in all
+    slew/func/SS fail 5 pins over; worst _116167_/A1 0.4294 ns (at most 0.32), _116178_/A1 0.4294 ns (at most 0.32)
+
+The clocks check failed only because its pending row had nothing left to cover: the clock
+slew miss is gone, so the row is removed. Routing, DRC, LVS, IR drop, power and the function
+checks pass as on base-10.
+
+===================================  ==============  ================
+sign-off, A0                         base-10         base-10e (ECO)
+===================================  ==============  ================
+setup WNS at SS                      -60.0 ps        -49.0 ps
+setup endpoints missing / TNS        213 / -3,802    20 / -208 ps
+hold, worst (FF)                     -45.3 ps        +1.6 ps
+clock slew at TT                     61.2 ps         passes
+signal slew misses at SS             26              5
+cell area                            14,511.5 um2    14,531.8 um2
+power                                111.6 mW        111.6 mW
+routed clk / pclk skew at SS         83.4 / 40.2 ps  83.7 / 40.9 ps
+===================================  ==============  ================
+
+The five slew misses are on ``net17257``, a BUFx5 (``place17258`` at 238.5 um) that drives
+four loads 118 to 122 um to its west. It was the worst slew miss of base-10 too, and the ECO
+did not split it, for the same reason as above not yet settled.

@@ -148,3 +148,27 @@ nothing else on the machine: the bench passed at 499 s, coverage at 543 s, the f
 check with 0 misses and ``signoff run --early`` (placement, exceptions, constrained, sdc)
 in the flow part, and mutants, the last to end, at 1,234 s. The aim of 20 minutes is missed
 by under a minute.
+
+Timing ECO of base-10e
+----------------------
+
+The post-route timing ECO, now a step of ``make final``, ran on the finished route of
+base-10 (``eco_base10.rst``), with nothing else heavy on the machine until its route ended:
+
+==============================================  ===============  =========
+part                                            clock            time
+==============================================  ===============  =========
+repair session (extraction, repair, legalize)   04:33 to 04:41   8 min
+route of the whole block, 14 threads, 33.6 GB   04:41 to 06:16   1 h 34 min
+filler cells and slack after the ECO            06:16 to 06:19   3 min
+``make finish-only`` (fill, report, GDS)        06:19 to 06:31   12 min
+A0 sign-off at ``-j 8``                         06:30 to 07:24   54 min
+``make b1-eco`` (ECO, three repair checks)      06:43 to 07:01   18 min
+``make own-checks``, ``make views``             07:24 to 07:32   8 min
+B1 sign-off at ``-j 7``                         07:01 to 07:50   49 min
+==============================================  ===============  =========
+
+The ECO adds about 1 h 45 min to the flow, most of it a second detailed route, so one
+``make signoff`` now needs about 7 hours with B1 beside A0's sign-off. A first route stopped
+after its first iterations, whose extraction would serve the ECO as well, is the next way to
+bring it back under 6 hours; it has not been tried.

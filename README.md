@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-10, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-10e, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -19,17 +19,18 @@ Figures come from the runs named; `runs/README.rst` lists every run. Timing is a
 setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
 uncertainty. Run `base-10` is the present RTL (11edf0a) taken from synthesis to GDS by
 `make route` and `make final` from a clean worktree of 0dc37d0 (`runs/route_base10.rst`).
-Its whole sign-off ran from a clean worktree of a55b4d5 with `--record` (`runs/signoff.csv`).
-B1 is built on that database (`runs/b1_base10.rst`).
+Run `base-10e` is base-10 after the post-route timing ECO of 5c240bf (`make eco-timing`,
+`runs/eco_base10.rst`); its whole sign-off ran from a clean worktree of 5c240bf with
+`--record` (`runs/signoff.csv`), and B1 is built on it (`runs/b1_base10.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | A0 WNS -60.0 ps, TNS -3,802 ps, 213 endpoints (sign-off; base-9 -82.2 ps, 247 endpoints) | `base-10` |
-| hold at SS, TT and FF | no negative slack | -13.1 ps (SS, 8 endpoints), -34.4 ps (TT), -45.3 ps (FF, 31 endpoints), capture clocks behind balancing pads (sign-off; base-9 -30.2 and -53.0 ps, 33 endpoints) | `base-10` |
-| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 83.4 ps on `clk`, 40.2 ps on `pclk`, latest sink 553.0 ps (base-9 110.2 and 57.1 ps) | `base-10`, `runs/clock_tree.rst` |
-| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10` |
-| clock slew | at most 60 ps at TT | 61.2 ps at two lane flops (sign-off) | `base-10` |
-| signal slew | at most 320 ps at SS | 26 pins over, worst 434 ps (sign-off; base-9 2 pins) | `base-10` |
+| core clock at SS | 909 ps | A0 WNS -49.0 ps, TNS -208 ps, 20 endpoints (sign-off; base-10 before the ECO -60.0 ps, 213 endpoints) | `base-10e` |
+| hold at SS, TT and FF | no negative slack | met, +1.6 ps at FF (sign-off; base-10 before the ECO -45.3 ps at FF, 31 endpoints) | `base-10e` |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 83.7 ps on `clk`, 40.9 ps on `pclk`, latest sink 553.2 ps (base-10 83.4 and 40.2 ps) | `base-10e`, `runs/clock_tree.rst` |
+| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10e` |
+| clock slew | at most 60 ps at TT | passes (sign-off; 61.2 ps before the ECO upsized five leaf buffers) | `base-10e` |
+| signal slew | at most 320 ps at SS | 5 pins over, worst 429 ps, one net (sign-off; base-10 26 pins) | `base-10e` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis (sign-off size) | `base-10` |
@@ -37,16 +38,16 @@ B1 is built on that database (`runs/b1_base10.rst`).
 | SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-10` |
 | spare cells | about 2% of cell area, a group in every 25 um square | every free 25 um square covered, spare flops in the chains, 0 misses | `check_spares` on `base-10` |
 | global-route overflow | 0 | 0 | `base-10` |
-| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 6 iterations; routing check and DRC pass (sign-off) | `base-10` |
-| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10` |
-| power | -- | 111.6 mW (sign-off power) | `base-10` |
+| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 6 iterations of the ECO's route; routing check and DRC pass (sign-off) | `base-10e` |
+| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10e` |
+| power | -- | 111.6 mW (sign-off power) | `base-10e` |
 | testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` | `signoff` bench on `base-10` and its B1 |
 | coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-10` |
 | mutants | 26 of 30 and 14 of 20 | passes, 29 of 30 and 18 of 20; survivors 17, 97 and 102 listed below | `signoff` mutants on `base-10` |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks passed; open: slack, clocks, electrical (rows in `signoff/pending`) | `runs/route_base10.rst` |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; lvs, drc and routing fail on one short and three corner spacing misses between ECO wires and held A0 wires, from the ECO's route before repair (now pending rows); slack, clocks and electrical carry A0's misses | `runs/b1_base10.rst` |
-| B1 base-layer XOR | zero differences | PASS on 17 base layers (B1 on base-10) | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | not run as one command, since `make b1` stops at its route repair; its parts took route 2 h 53 min, final 19 min, A0 sign-off 50 min, B1 sign-off 59 min, about 5 h 45 min one after another (`runs/machine_time.rst`) | `base-10` |
+| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed; open: slack, electrical (rows in `signoff/pending`); clocks failed only on its pending row, now removed, since the clock slew miss is gone | `runs/eco_base10.rst` |
+| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; routing, drc, lvs and clocks failed only on pending rows with nothing left to cover (removed); open: slack and electrical, A0's misses with A0's figures | `runs/b1_base10.rst` |
+| B1 base-layer XOR | zero differences | PASS on 17 base layers (B1 on base-10e) | `make check-base-xor` |
+| make signoff within 6 hours | 6 h | not run as one command; its parts took route 2 h 53 min, timing ECO 1 h 45 min, final 12 to 19 min, views 15 min, then A0 sign-off (54 min) beside B1's ECO and sign-off, about 7 h in all (`runs/machine_time.rst`) | `base-10`, `base-10e` |
 
 ## Status
 
@@ -60,32 +61,39 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
   project's own checks, each seen to fail on spoiled inputs (`make check-bad-inputs`); the B1
   RTL patch, ECO script and sign-off configuration; hand-off views of A0 (`make views`).
 - A0, run base-10: synthesis to GDS in one run, routed with 0 router violations in 1 h 36 min
-  at 14 threads (base-9 3 h 12 min). The whole sign-off gave SIGNOFF OPEN with 25 checks
-  passed (grid, lvs, routing, drc, ir, power, goals, equivalence, gate-level simulation and
-  the function checks among them). Open: setup -60.0 ps at SS into the channel port
-  registers, hold -45.3 ps at FF on 31 endpoints, two clock pins at 61.2 ps of slew at TT,
-  26 signal pins over the slew limit. Against base-9 setup gained 22 ps, the `clk` skew fell
-  from 110.2 to 83.4 ps and `pclk` from 57.1 to 40.2 ps (within budget), and slew misses rose
-  from 2 to 26.
-- Own checks: `make own-checks FLOW_VARIANT=base10` passed every check (floorplan and scan,
-  Vt share, spares, scan shift through all eight chains, the four-state reset check on the
-  synthesized netlist, the final netlist and the RTL, and the equivalence of the rewritten
-  RTL against the freeze).
-- Post-route timing ECO: not a step of `make final` any more. On base-9 its repair reached
-  -4.5 ps setup in its own session over 458 nets, but those nets lie all over the die, so
-  its held route needed as much memory and time as a full route and stalled at 43 violations
-  (`runs/eco_base9.rst`). It was not run on base-10.
-- B1 on base-10: the ECO (spare group `0_1`, 45 pin edits) left one short after its held
-  route. The new route repair found it with three corner spacing misses and other markers on
-  the ECO's nets, but its own route stops on a pin without access point far from the ECO
-  (DRT-1231), so `make b1-eco` stops (`runs/b1_base10.rst`). The B1 signed off below is the
-  ECO's route before repair, finished by hand. Its base-layer XOR is clean on 17 layers, and
-  the `in_ready` paths meet at SS and FF except that the hold of `in_last` into `in_ready_q`
-  at FF is at zero.
-- Open: the clock tree is over its 50 ps budget on `clk` (three attempts and the base-10
-  reading in `runs/clock_tree.rst`: long tree wires that the estimate misses by about 50 ps);
-  the setup path into the channel port registers (RTL change not made); the slew misses; the
-  B1 route repair; `make signoff` has not run as one command (`runs/machine_time.rst`).
+  at 14 threads. Its whole sign-off gave SIGNOFF OPEN with 25 checks passed; open were setup
+  -60.0 ps at SS, hold -45.3 ps at FF on 31 endpoints, two clock pins at 61.2 ps of slew at TT
+  and 26 signal pins over the slew limit (`runs/route_base10.rst`).
+- Post-route timing ECO, now a step of `make final` (`runs/eco_base10.rst`): repair on the
+  routed database's own extraction (five leaf clock buffers upsized, 15 slew buffers, 132
+  hold buffers, 201 cells resized for setup), then the whole block routed again from its
+  guides (1 h 34 min, 0 violations). A route of the 553 touched nets alone, with all others
+  held, left 290 markers on them and was dropped. On base-10e the whole sign-off gave SIGNOFF
+  FAIL with 25 checks passed: hold is met (+1.6 ps at FF), the clock slew miss is gone (the
+  clocks check failed only because its pending row had nothing left to cover; the row is
+  removed), and slew misses fell from 26 to 5 pins on one net. Setup stays at -49.0 ps on 20
+  endpoints: the worst path was already -51.4 ps before the ECO, whose repair session
+  counted it as met while timing the nets it changed from wire load models (EST-0027).
+- Own checks: `make own-checks` passed every check on base-10 (floorplan and scan, Vt share,
+  spares, scan shift through all eight chains, the four-state reset check on the synthesized
+  netlist, the final netlist and the RTL, and the equivalence of the rewritten RTL against
+  the freeze). `make own-checks FLOW_VARIANT=base10e` passed every check too; its SLVT share
+  is still 0%, so the ECO's setup repair used no SLVT cell although it may.
+- B1: the route repair after the ECO's held route now works. Its check and route run in
+  sessions of their own (a route after the check in one session treated every net as
+  routable and stopped on DRT-1231), held guides are kept, and A0 nets that a marker names
+  are routed again too. On base-10 three routed passes cleared the short and the three corner
+  spacing misses, and sign-off's routing, DRC and LVS checks passed on the result. On
+  base-10e `make b1-eco` was clean after two routed passes. Its whole sign-off (from a clean
+  worktree of 8139fa7, `--record`) gave SIGNOFF FAIL with 23 checks passed: routing, DRC, LVS
+  and clocks failed only because their pending rows had nothing left to cover (the rows are
+  removed), and slack and electrical carry A0's misses. Its base-layer XOR is clean on 17
+  layers.
+- Open: setup (-49.0 ps) and the slew misses on one long net, with the ECO's repair session
+  made to time changed nets on global-route estimates (a first try stopped on EST-0104); the
+  clock tree over its 50 ps budget on `clk` (`runs/clock_tree.rst`: long tree wires that the
+  estimate misses by about 50 ps); `make signoff` has not run as one command and now needs
+  about 7 hours (`runs/machine_time.rst`).
 - Known weak: mutants survive that change nothing at the ports (survivors 17, 97 and 102 of
   the base-10 run: a lane group's clock gate held open, a constant in the LDPC walk's
   remainder logic, and the check-read term of the totals SRAM enable held high). The bench may not

@@ -98,8 +98,7 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
   the base-10 run: a lane group's clock gate held open, a constant in the LDPC walk's
   remainder logic, and the check-read term of the totals SRAM enable held high). The bench may not
   look inside the design, so only the sign-off's own analyses could settle them. `.ci/run` on a clean
-  clone of 4bff11c with an empty HOME took 20.8 minutes on an idle machine, against the
-  20-minute aim.
+  clone of 83c8634 with an empty HOME passed in 19.9 minutes, against the 20-minute aim.
 
 ### RTL freeze
 

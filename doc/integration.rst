@@ -462,9 +462,10 @@ the revision it is paired with. Three cases need care in B1:
   are there. This is the one case in which it is low inside a block.
 
 The interface specification, section LLR port timing, gives the complete rule. ``in_ready``
-remains a registered output. In B1 on base-9 its worst path to the pin (from the core reset
-synchronizer) has +125.0 ps of setup slack at SS, and the path from its register has +94.6 ps of
-hold slack at FF (``make b1-ready-paths``).
+remains a registered output. In B1 on base-10e its worst path to the pin (from the core reset
+synchronizer) has +123.8 ps of setup slack at SS, and the path from its register has +100.8 ps
+of hold slack at FF (``make b1-ready-paths``, record "B1 on the routed A0 of base-10" in
+``runs/``).
 
 STATUS bit 9
 ~~~~~~~~~~~~
@@ -499,7 +500,7 @@ Hand-off views
 base-10e views were written with ``make -o final -o eco-timing -o route views
 FLOW_VARIANT=base10e``. ``make b1-views``
 writes the same set for B1 into ``build/flow/views/b1``. The B1 views there were written from
-B1 on base-10 before its route repair, and have not been written for B1 on base-10e. The views are build results and are not kept in the repository. The A0 database
+B1 on base-10e with ``make b1-views FLOW_VARIANT=base10e A0_VARIANT=base10e``. The views are build results and are not kept in the repository. The A0 database
 (``6_final.odb``) and the B1 ECO script (``eco/b1_eco.tcl``) are handed over beside them.
 
 .. list-table::

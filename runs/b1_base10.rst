@@ -176,5 +176,22 @@ and electrical (5 slew pins) are A0's misses with A0's figures. ``make check-bas
 
     BASE XOR PASS: no difference below M1 on 17 layers
 
-The ``in_ready`` paths were not read again on this B1 (``make b1-ready-paths`` needs B1's
-views, which were not written).
+B1's views and ``in_ready`` paths were written afterwards on this B1 with ``make b1-views
+b1-ready-paths FLOW_VARIANT=base10e A0_VARIANT=base10e``, one corner a session, against the
+port's 360 ps:
+
+======================================  ===========  ===========
+path                                    SS           FF
+======================================  ===========  ===========
+``in_ready_q`` to ``in_ready``, setup   +282.3 ps    +392.4 ps
+``in_ready_q`` to ``in_ready``, hold    +195.0 ps    +100.8 ps
+beat counter to ``in_ready_q``, setup   +305.9 ps    +575.3 ps
+beat counter to ``in_ready_q``, hold    +190.5 ps    +93.7 ps
+worst into ``in_ready_q``, setup        +234.4 ps    +361.0 ps
+worst into ``in_ready_q``, hold         +45.9 ps     +15.5 ps
+======================================  ===========  ===========
+
+The worst setup into ``in_ready_q`` starts at ``in_last`` at SS and at ``in_valid`` at FF; the
+worst hold starts at ``in_valid`` at both. The hold at FF that stood at zero on the B1 before
+repair is +15.5 ps here. The worst path out to ``in_ready`` starts at the core reset
+synchronizer (+123.8 ps at SS, +288.4 ps at FF).

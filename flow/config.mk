@@ -26,8 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 # Slow corner, LVT first. RVT is loaded only for the cells that the RTL
 # instantiates (clock gate, lead ties), and flow.mk bars it from mapping.
-# SLVT is loaded from the clock tree on (flow.mk) and barred until setup
-# repair after the tree.
+# SLVT Liberty is loaded from the clock tree on (flow.mk), but the database,
+# made at floorplan, holds no SLVT master, so no repair before the post-route
+# timing ECO can use it. The ECO adds the SLVT LEF (flow/eco_timing.tcl).
 # The stock adder map (FAx1, HAxp5) is slower than what ABC builds from plain
 # gates at this period.
 export CORNER = WC

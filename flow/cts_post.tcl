@@ -138,9 +138,11 @@ foreach corner {slow fast} {
 # Setup repair is bounded. On the first full pass the worst paths (the shift
 # network stages) gained nothing after about 200 moves, and the repair then
 # ran on without end. The misses that are left stand in the run records.
-# Synthesis and placement map to LVT only. Setup repair may swap critical
-# cells to SLVT, which the specification allows up to 28% of cells. Hold
-# repair stays on LVT, whose buffers give more delay each.
+# Synthesis and placement map to LVT only. SLVT is allowed here, but the
+# database holds no SLVT master (it was made at floorplan, with LVT and RVT
+# read), so this repair sizes within LVT; the post-route timing ECO adds the
+# SLVT masters (flow/eco_timing.tcl). Hold repair stays on LVT, whose buffers
+# give more delay each.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -max_iterations 300
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]

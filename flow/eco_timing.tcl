@@ -1,7 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+
+# SLVT MASTERS
+# The database was made at floorplan, when only LVT and RVT were read, so it
+# holds no SLVT master, and no repair after it has used SLVT: on base-10 the
+# setup repair here swapped no cell ("0 VT"), and report_equiv_cells listed
+# LVT and RVT only. A LEF read into the loaded session did not help, since
+# the resizer had already grouped the equivalent cells. So a session of its
+# own adds the SLVT LEF to a copy of the routed database, which the repair
+# session then loads.
+set slvt_lef [lsearch -inline -all $::env(ADDITIONAL_LEFS) *_SL_1x_*.lef]
+if {[llength $slvt_lef] != 1} {
+  utl::error FLW 964 "Expected one SLVT LEF among the additional LEFs, found [llength $slvt_lef]."
+}
+set commands [join [list \
+  "read_db $::env(RESULTS_DIR)/5_3_fillcell.odb" \
+  "if {\[\[ord::get_db\] findMaster INVx1_ASAP7_75t_SL\] eq \"NULL\"} { read_lef -library $slvt_lef }" \
+  "write_db $::env(RESULTS_DIR)/5_4_eco_input.odb"] \n]
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit << $commands >@ stdout 2>@ stderr
+load_design 5_4_eco_input.odb 5_route.sdc
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  utl::error FLW 967 "The repair session has no SLVT master."
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
@@ -112,6 +133,62 @@ upsize_clock_leaves $::env(ECO_CLOCK_SLEW)
 
 repair_design_helper
 
+# LONG WIRES
+# repair_design sizes a driver by the slew at its own pin, and leaves a net
+# whose slew grows along its wire: on base-10 a BUFx5 (place17258) drove four
+# loads about 120 um to its west with 50 ps at its pin and 421 ps at the loads
+# (sign-off limit 320 ps at SS), and stayed so after the ECO of base-10e. Each
+# signal net that still has a load over the limit less the slew margin gets a
+# buffer halfway between its driver and the loads' centre, which drives all
+# the loads; half the wire is a quarter of its RC delay.
+proc split_long_wires {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads {}
+    set worst 0.0
+    set stanet [sta::find_net [$net getName]]
+    foreach pin [get_pins -quiet -of_objects $stanet -filter "direction == input"] {
+      lappend loads [sta::sta_to_db_pin $pin]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit || ![llength $loads]} continue
+    # Only wires whose slew grows along them: at most eight loads, and a
+    # driver pin at less than half the loads' slew. Elsewhere the driver is
+    # what is slow, and repair_design sizes it.
+    set drive 0.0
+    foreach pin [get_pins -quiet -of_objects $stanet -filter "direction == output"] {
+      set drive [expr {max($drive, [get_property $pin slew_max])}]
+    }
+    if {[llength $loads] > 8 || $drive > $worst / 2.0} {
+      utl::info FLW 968 [format "Net %s: %d loads up to %.1f ps, %.1f ps at the driver; not split." \
+        [$net getName] [llength $loads] $worst $drive]
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set sx 0; set sy 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    set n [llength $loads]
+    set x [expr {($dx + $sx / $n) / 2.0 / [$block getDefUnits]}]
+    set y [expr {($dy + $sy / $n) / 2.0 / [$block getDefUnits]}]
+    set name [$net getName]
+    insert_buffer -net $stanet -buffer_cell BUFx6f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_wire_$count -net_name eco_wire_net_$count
+    utl::info FLW 965 [format "Net %s: %d loads up to %.1f ps of slew; buffer eco_wire_%d at (%.1f, %.1f) um." \
+      $name $n $worst $count $x $y]
+    incr count
+  }
+  utl::info FLW 966 "$count long wires split."
+}
+split_long_wires [expr {$::env(ECO_WIRE_SLEW) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
+
 # Hold repair is bounded by its buffer count. With extracted parasitics it
 # stopped gaining after about 1,800 iterations in a trial on base-4 and then
 # went on inserting buffers without end, at an endpoint between two spare
@@ -120,12 +197,22 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
   utl::warn FLW 952 "Hold repair stopped: $message"
 }
 # Every wire is routed again after the ECO (flow/eco_route.tcl), so setup
-# is repaired to 10 ps above the target. On base-10, 300 iterations at no
-# margin took setup from -60.0 to -0.5 ps in 29 seconds.
+# is repaired to 10 ps above the target. Only moves that keep each net's pins
+# are used: sizing and Vt swaps. The extraction read above gives every net
+# its routed wire from driver to each load pin, and a move that changes the
+# pins of a net leaves it with a wire that no longer reaches them. On base-10
+# a pin swap moved net13538 (78 um, from place13539) from _175207_/C to B,
+# and the session timed that load with no wire (48.9 ps less) and the path as
+# met at +14.6 ps; routed again, it was at -49.0 ps, as before the ECO.
+# Buffering, cloning and buffer removal make or merge nets, which the session
+# would time from wire load models with no wire (EST-0027).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set ::env(SETUP_SLACK_MARGIN) 10
-repair_timing_helper -setup -max_iterations 2000
+repair_timing_helper -setup -max_iterations 2000 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+report_slack "After repair, in the session"
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew input_pins} -digits 1
 
 # LEGALISATION
 # Unchanged cells are locked, so that only new and resized cells move and the

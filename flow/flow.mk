@@ -14,7 +14,7 @@ SIGNOFF_CONFIG ?= signoff/ulva_fec.toml
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN. RVT cells come only from
-# the RTL, and SLVT cells only from setup repair after the clock tree.
+# the RTL, and SLVT cells only from the setup repair of the timing ECO.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # The flow's own makefile is not safe in parallel (make ci runs with -j 2).
@@ -30,7 +30,8 @@ ORFS_GUI = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_CMD='openroad -gui -ex
 
 # Synthesis and placement read LVT and RVT only. Loaded but barred, the
 # SLVT library still changes what synthesis maps, so it is loaded from the
-# clock tree on, where setup repair may use it.
+# clock tree on. The database has no SLVT master before the timing ECO adds
+# one, so only the ECO's setup repair uses SLVT (flow/eco_timing.tcl).
 ORFS_EARLY = $(ORFS) ASAP7_USE_VT='LVT RVT'
 
 .PHONY: clock-spread synth floorplan place place-global check-floorplan-global early-global grt cts route eco-timing final final-noeco finish-only views early check-floorplan
@@ -81,8 +82,17 @@ cts: place
 	$(ORFS) cts
 	$(call clock_reports,4_cts)
 
+# The flow's own detailed route only gives the timing ECO the wires that its
+# repair is timed on: the ECO removes every signal wire and routes the whole
+# block again from the guides (flow/eco_route.tcl). So the first route stops
+# after FIRST_ROUTE_ITERATIONS passes of the router, with every net routed and
+# its violations left to the ECO's route. On base-10 the first pass took 22 of
+# the route's 96 minutes. final-noeco, which finishes without the ECO, needs
+# FIRST_ROUTE_ITERATIONS=64.
+FIRST_ROUTE_ITERATIONS ?= 1
+
 route: cts
-	$(ORFS_ROUTE) route
+	$(ORFS_ROUTE) route DETAILED_ROUTE_END_ITERATION=$(FIRST_ROUTE_ITERATIONS)
 	$(ORFS_GUI) RUN_SCRIPT=$(CURDIR)/flow/pictures.tcl PICTURE_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_4_pictures
 
 # TIMING ECO
@@ -95,6 +105,12 @@ route: cts
 # A leaf clock buffer whose sinks see more than ECO_CLOCK_SLEW ps of slew at
 # SS is upsized by the ECO (sign-off's limit is 60 ps at TT).
 ECO_CLOCK_SLEW ?= 60
+# A signal net with a load over ECO_WIRE_SLEW ps at SS, less the slew margin,
+# after slew repair gets a buffer halfway along its wire: the sign-off limit.
+ECO_WIRE_SLEW ?= 320
+# The Vt swaps on the routed result of the ECO (flow/eco_vt.tcl) repair setup
+# to ECO_VT_MARGIN ps above the target, on the extraction that sign-off reads.
+ECO_VT_MARGIN ?= 3
 ROUTE_REPAIR_PASSES ?= 6
 
 # Passes of flow/route_repair.tcl after the held route of the B1 ECO
@@ -119,10 +135,11 @@ done; \
 cp $(2)/$(3)_$$((pass - 1)).odb $(2)/$(3)_clean.odb
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_WIRE_SLEW=$(ECO_WIRE_SLEW)
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish ECO_FINISH_IN_DB=5_4_eco_routed.odb
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+	cp $(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_route.odb
 
 eco-timing: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb

@@ -140,3 +140,72 @@ routed clk / pclk skew at SS         83.4 / 40.2 ps  83.7 / 40.9 ps
 The five slew misses are on ``net17257``, a BUFx5 (``place17258`` at 238.5 um) that drives
 four loads 118 to 122 um to its west. It was the worst slew miss of base-10 too, and the ECO
 did not split it, for the same reason as above not yet settled.
+
+Why the session's figure was wrong, and the ECO of base-10g
+-----------------------------------------------------------
+
+Trial sessions on the same database and extraction (``report_checks`` to
+``u_engine.g_lane[30].u_lane.v2c_large_5`` before and after each repair step) found two causes:
+
+- The setup repair's pin swap moved ``net13538`` (78 um, from ``place13539``) from
+  ``_175207_/C`` to ``_175207_/B``. The extracted network of the net ends at pin C, so the
+  session timed the load on B with no wire: the wire delay to the load went from 48.9 ps to
+  0.0, the path from -51.4 ps to +14.6 ps, and read again after the route it was -49.0 ps.
+  Reading the extraction once more in the session did not restore it
+  (``STA-1651 _175207_ not connected to net net13538``). Buffering, cloning and buffer
+  removal make or merge nets in the same way. Making placement estimates the resizer's source
+  (``est::set_parasitics_src placement`` after ``read_spef``) did not change the session's
+  figure, and with ``detailed_routing`` as the source ``repair_design`` stopped on RSZ-0074.
+- The database has no SLVT master. It was made at floorplan, with LVT and RVT read, so
+  ``report_equiv_cells`` listed LVT and RVT only and every setup repair since the tree swapped
+  no cell to SLVT ("0 VT"), although the Liberty was loaded and the cells freed. A LEF read into
+  the loaded session did not help, since the resizer had grouped its equivalent cells already;
+  a database written with the SLVT LEF and loaded afresh gave LVT, RVT and SLVT.
+
+``flow/eco_timing.tcl`` now adds the SLVT LEF to a copy of the routed database in a session of
+its own, loads that copy, and repairs setup by sizing and Vt swaps only
+(``-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal``), so that every
+net keeps its pins and its extracted wire. It also buffers long wires that ``repair_design``
+leaves: a signal net with at most eight loads, a load over 288 ps at SS (320 ps less the 10%
+margin) and a driver pin under half that gets a BUFx6f halfway between the driver and the
+loads' centre. On base-10 ``net17257`` had 50 ps at its driver (``place17258``, BUFx5) and
+433.9 ps at its four loads; six nets were split, and five others were left to the driver
+(for example ``net20784``, 59 loads, 339.5 ps at the loads and 35.0 ps at the driver).
+
+Run base-10g is base-10's route with this ECO (``make <results>/base10g/5_4_eco.odb
+FLOW_VARIANT=base10g`` from ``/work/main``)::
+
+    [INFO FLW-0950] Routed, before the ECO at slow: setup -60.0 ps, hold -13.1 ps.
+    [INFO FLW-0966] 6 long wires split.
+    [INFO RSZ-0032] Inserted 132 hold buffers.
+    [INFO RSZ-0051] Resized 244 instances: 45 up, 0 up match, 0 down, 199 VT
+    [INFO FLW-0950] After repair, in the session at slow: setup 10.1 ps, hold 15.9 ps.
+    [INFO FLW-0951] ECO touched 863 nets.
+
+The route of the whole block took 1 h 30 min at 14 threads and peaked at 33.9 GB (47,597
+violations, then 6,919, 5,162, 117 and 0). Read on its own extraction::
+
+    [INFO FLW-0950] After the ECO at slow: setup -12.4 ps, hold 12.2 ps.
+    [INFO FLW-0950] After the ECO at fast: setup 145.8 ps, hold 4.4 ps.
+
+The route moved setup by 22.5 ps from the session's figure, now with every net timed on its
+own wire in both. The difference is that of routing every wire again, clock nets included.
+
+Vt swaps on the routed result
+-----------------------------
+
+What the route leaves is repaired by Vt swaps alone (``flow/eco_vt.tcl``): an SLVT cell has the
+LVT cell's outline and pins, so no wire moves and the extraction that sign-off reads stays
+exact. The script stops if a cell was added, removed, moved or reshaped. A first try crashed
+(signal 11 in ``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``) because the global
+router held no routes; with the routes loaded as for an incremental route, and no incremental
+route after, it ran::
+
+    [INFO FLW-0971] Before the Vt swaps at slow: setup -12.4 ps, hold 12.2 ps.
+    [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+    [INFO FLW-0975] 2 cells swapped to another Vt, none added, moved or reshaped.
+    [INFO FLW-0971] After the Vt swaps at slow: setup 4.6 ps, hold 12.2 ps.
+    [INFO FLW-0971] After the Vt swaps at fast: setup 145.8 ps, hold 4.4 ps.
+
+``make`` runs it after ``flow/eco_finish.tcl`` with 3 ps of margin (``ECO_VT_MARGIN``), and its
+database becomes the routed database.

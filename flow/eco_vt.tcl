@@ -1,0 +1,69 @@
+# VT SWAP AFTER THE TIMING ECO
+# The route of the whole block after the ECO moves every wire, so its setup
+# differs from what the repair session read: on base-10 the session read
+# +10.1 ps at SS and the routed result -12.4 ps. What is left is repaired
+# here on the routed database's own extraction by Vt swaps alone: an SLVT
+# cell has the LVT cell's outline and pins, so no wire moves and the
+# extraction stays exact. The script stops if any cell was added, removed,
+# moved or given another outline.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+  utl::error FLW 970 "The database has no SLVT master."
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 971 [format "%s at %s: setup %.1f ps, hold %.1f ps." $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+report_slack "Before the Vt swaps"
+
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list {*}[$inst getLocation] [$master getWidth] [$master getHeight] [$master getName]]
+}
+
+# A master swap calls the global router's net callback, which crashes
+# (signal 11 in GlobalRouter::addDirtyNet) unless the router holds the
+# routes, so they are loaded as for an incremental route. No incremental
+# route follows: the guides stay as they are, and no wire changes.
+global_route -start_incremental
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_VT_MARGIN)
+repair_timing_helper -setup -sequence vt_swap -max_iterations 2000
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 972 "The Vt swap added cell $name."
+  }
+  set master [$inst getMaster]
+  lassign [dict get $before $name] x y w h was
+  if {[list {*}[$inst getLocation] [$master getWidth] [$master getHeight]] ne [list $x $y $w $h]} {
+    utl::error FLW 973 "The Vt swap moved or reshaped cell $name ($was to [$master getName])."
+  }
+  if {[$master getName] ne $was} { incr swapped }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 974 "The Vt swap removed cells."
+}
+utl::info FLW 975 "$swapped cells swapped to another Vt, none added, moved or reshaped."
+report_slack "After the Vt swaps"
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew input_pins} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb

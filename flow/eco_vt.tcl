@@ -46,7 +46,11 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_VT_MARGIN)
 repair_timing_helper -setup -sequence vt_swap -max_iterations 2000
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-set swapped 0
+# The swaps are applied to the routed database in a session of its own. In
+# this session the resizer's swaps took the wires off four nets of the two
+# cells swapped on base-10g (the global router's callbacks), which sign-off
+# would read as unrouted; odb's swapMaster alone keeps every wire.
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -57,13 +61,22 @@ foreach inst [$block getInsts] {
   if {[list {*}[$inst getLocation] [$master getWidth] [$master getHeight]] ne [list $x $y $w $h]} {
     utl::error FLW 973 "The Vt swap moved or reshaped cell $name ($was to [$master getName])."
   }
-  if {[$master getName] ne $was} { incr swapped }
+  if {[$master getName] ne $was} { lappend swaps $name [$master getName] }
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
   utl::error FLW 974 "The Vt swap removed cells."
 }
-utl::info FLW 975 "$swapped cells swapped to another Vt, none added, moved or reshaped."
+utl::info FLW 975 "[expr {[llength $swaps] / 2}] cells swapped to another Vt, none added, moved or reshaped."
 report_slack "After the Vt swaps"
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {cap slew input_pins} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb
+
+set stream [open $::env(RESULTS_DIR)/5_4_eco_vt_swaps.txt w]
+foreach {name master} $swaps { puts $stream "$name $master" }
+close $stream
+set commands [join [list \
+  "read_db $::env(RESULTS_DIR)/5_4_eco.odb" \
+  "source $::env(FLOW_DIR)/eco_vt_apply.tcl" \
+  "apply_vt_swaps $::env(RESULTS_DIR)/5_4_eco_vt_swaps.txt" \
+  "write_db $::env(RESULTS_DIR)/5_4_eco_vt.odb"] \n]
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit << $commands >@ stdout 2>@ stderr

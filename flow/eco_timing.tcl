@@ -157,14 +157,17 @@ proc split_long_wires {limit} {
       if {$slew > $worst} { set worst $slew }
     }
     if {$worst <= $limit || ![llength $loads]} continue
-    # Only wires whose slew grows along them: at most eight loads, and a
-    # driver pin at less than half the loads' slew. Elsewhere the driver is
-    # what is slow, and repair_design sizes it.
+    # Only wires whose slew grows along them: a driver pin at less than half
+    # the loads' slew. Elsewhere the driver is what is slow, and repair_design
+    # sizes it. Nets with more than eight loads were left out at first, and
+    # sign-off of base-10g found 8 pins over the limit on one of them
+    # (net16026, 15 loads, 317.7 ps in the session and 338 ps at sign-off, its
+    # BUFx5 driver at 107.2 ps).
     set drive 0.0
     foreach pin [get_pins -quiet -of_objects $stanet -filter "direction == output"] {
       set drive [expr {max($drive, [get_property $pin slew_max])}]
     }
-    if {[llength $loads] > 8 || $drive > $worst / 2.0} {
+    if {$drive > $worst / 2.0} {
       utl::info FLW 968 [format "Net %s: %d loads up to %.1f ps, %.1f ps at the driver; not split." \
         [$net getName] [llength $loads] $worst $drive]
       continue

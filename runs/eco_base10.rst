@@ -209,3 +209,53 @@ route after, it ran::
 
 ``make`` runs it after ``flow/eco_finish.tcl`` with 3 ps of margin (``ECO_VT_MARGIN``), and its
 database becomes the routed database.
+
+The first database written by the Vt step lost the wires of four nets of the two swapped cells
+(``_000213_``, ``net20019``, ``_072148_``, ``net33077``): the resizer's swap in a session with the
+global router's routes loaded. B1's ECO then stopped with ``The ECO left unrouted nets``
+(FLW-0983), and a read of the database counted the four. The swaps are now written to a list
+and applied by odb's ``swapMaster`` in a session of their own (``flow/eco_vt_apply.tcl``), which
+stops if any net with two pins or more has no wire; on a copy with one wire removed it stopped
+with ``[ERROR FLW-0978] 1 nets have no wire after the Vt swaps.``
+
+Whole sign-off of base-10g
+--------------------------
+
+``make finish-only FLOW_VARIANT=base10g`` took the ECO's database through fill, report and GDS
+(9 minutes), and ``signoff run signoff/ulva_fec.toml -D variant=base10g -j 8 --record`` ran
+from a clean worktree of 965c4fe (51 minutes, beside B1's ECO and sign-off)::
+
+    FAIL  electrical   7 of 13 items passed, 980 s
+            fail slew/func/SS: 8 pins over; worst _113327_/A1 0.338 ns (at most 0.32), _113014_/A 0.3379 ns (at most 0.32)
+            fail slew/func/TT: 7 pins over; worst _113327_/A1 0.3276 ns (at most 0.32), _113014_/A 0.3275 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 983 s
+    SIGNOFF FAIL ulva_fec (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack from its timing reports (``sta.tsv``), in ps:
+
+=====  ==========  ==========
+corner setup        hold
+=====  ==========  ==========
+SS     +4.6        +12.2
+TT     +121.5      +9.8
+FF     +145.8      +4.4
+=====  ==========  ==========
+
+Every other check passes, routing, DRC, LVS, clocks, IR drop (1.70% VDD, 1.79% VSS) and power
+(111.6 mW) among them. The slew misses all lie on ``net16026`` (driver ``place16027``, BUFx5,
+15 loads). In the repair session its loads read 317.7 ps and its driver 107.2 ps; the split
+skipped it because it then took only nets of at most eight loads. The load count is dropped
+from ``flow/eco_timing.tcl`` (any net whose driver is under half its loads' slew is split),
+which would also split ``net20784`` (59 loads) and ``net20845`` (62 loads); this has not been
+run. ``make own-checks FLOW_VARIANT=base10g`` passed every check, with an SLVT share of 0.16%.
+
+=================================  ==============  ================  ================
+sign-off, A0                       base-10         base-10e          base-10g
+=================================  ==============  ================  ================
+setup WNS at SS                    -60.0 ps        -49.0 ps          +4.6 ps
+setup endpoints missing            213             20                0
+hold, worst (FF)                   -45.3 ps        +1.6 ps           +4.4 ps
+signal slew misses at SS           26              5                 8 (one net)
+cell area                          14,511.5 um2    14,531.8 um2      14,525.4 um2
+routed clk / pclk skew at SS       83.4 / 40.2 ps  83.7 / 40.9 ps    84.4 / 40.9 ps
+=================================  ==============  ================  ================

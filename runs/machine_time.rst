@@ -172,3 +172,25 @@ The ECO adds about 1 h 45 min to the flow, most of it a second detailed route, s
 ``make signoff`` now needs about 7 hours with B1 beside A0's sign-off. A first route stopped
 after its first iterations, whose extraction would serve the ECO as well, is the next way to
 bring it back under 6 hours; it has not been tried.
+
+Timing ECO of base-10g
+----------------------
+
+The ECO of 22ac2b7 and 965c4fe ran on the finished route of base-10 (``eco_base10.rst``):
+
+==============================================  ===============  =========
+part                                            clock            time
+==============================================  ===============  =========
+repair session (SLVT copy, extraction, repair)  10:38 to 10:43   5 min
+route of the whole block, 14 threads, 33.9 GB   10:43 to 12:17   1 h 34 min
+filler cells and slack after the ECO            12:17 to 12:20   3 min
+Vt swaps on the routed result, applied by odb   14:42 to 14:57   15 min
+``make finish-only`` (fill, report, GDS)        14:57 to 15:06   9 min
+==============================================  ===============  =========
+
+The Vt step was run three times by hand (a crash, a run that lost four wires, and the run
+above); its first two runs are not counted. ``make`` now stops the first detailed route after
+one pass of the router (``FIRST_ROUTE_ITERATIONS``), since the ECO routes every wire again:
+on base-10 that pass took 22 of the route's 96 minutes, so one ``make signoff`` would need
+about 5 h 45 min. The shortened first route has not been run; whether the ECO's repair on
+the extraction of a one-pass route gives the same result is not known.

@@ -21,33 +21,36 @@ uncertainty. Run `base-10` is the present RTL (11edf0a) taken from synthesis to 
 `make route` and `make final` from a clean worktree of 0dc37d0 (`runs/route_base10.rst`).
 Run `base-10e` is base-10 after the post-route timing ECO of 5c240bf (`make eco-timing`,
 `runs/eco_base10.rst`); its whole sign-off ran from a clean worktree of 5c240bf with
-`--record` (`runs/signoff.csv`), and B1 is built on it (`runs/b1_base10.rst`).
+`--record` (`runs/signoff.csv`), and B1 is built on it (`runs/b1_base10.rst`). Run `base-10g`
+is base-10 after the reworked timing ECO of 22ac2b7 and 965c4fe (setup repair by sizing and
+SLVT swaps only, long wires split, Vt swaps on the routed result; `runs/eco_base10.rst`); its
+whole sign-off ran from a clean worktree of 965c4fe with `--record`, and B1 is built on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 909 ps | A0 WNS -49.0 ps, TNS -208 ps, 20 endpoints (sign-off; base-10 before the ECO -60.0 ps, 213 endpoints) | `base-10e` |
-| hold at SS, TT and FF | no negative slack | met, +1.6 ps at FF (sign-off; base-10 before the ECO -45.3 ps at FF, 31 endpoints) | `base-10e` |
-| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 83.7 ps on `clk`, 40.9 ps on `pclk`, latest sink 553.2 ps (base-10 83.4 and 40.2 ps) | `base-10e`, `runs/clock_tree.rst` |
-| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10e` |
-| clock slew | at most 60 ps at TT | passes (sign-off; 61.2 ps before the ECO upsized five leaf buffers) | `base-10e` |
-| signal slew | at most 320 ps at SS | 5 pins over, worst 429 ps, one net (sign-off; base-10 26 pins) | `base-10e` |
+| core clock at SS | 909 ps | met: WNS +4.6 ps at SS, +121.5 ps at TT (sign-off slack 42 of 42; base-10 -60.0 ps, base-10e -49.0 ps) | `base-10g` |
+| hold at SS, TT and FF | no negative slack | met, +4.4 ps at FF, +9.8 ps at TT, +12.2 ps at SS (sign-off; base-10 -45.3 ps at FF) | `base-10g` |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 84.4 ps on `clk`, 40.9 ps on `pclk`, latest sink 556.3 ps (base-10e 83.7 and 40.9 ps) | `base-10g`, `runs/clock_tree.rst` |
+| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10g` |
+| clock slew | at most 60 ps at TT | passes (sign-off; 61.2 ps on base-10 before the ECO upsized five leaf buffers) | `base-10g` |
+| signal slew | at most 320 ps at SS | 8 pins over at SS (7 at TT and FF), worst 338 ps, all on one net of 15 loads that the ECO did not split (sign-off; base-10 26 pins, base-10e 5) | `base-10g` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis (sign-off size) | `base-10` |
 | outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 (sign-off goals) | `base-10` |
-| SLVT share | at most 28% of cells | 0% on the routed netlist | `check_vt` on `base-10` |
+| SLVT share | at most 28% of cells | 0.16% on the routed netlist (the ECO's setup repair; no stage before it had SLVT masters) | `check_vt` on `base-10g` |
 | spare cells | about 2% of cell area, a group in every 25 um square | every free 25 um square covered, spare flops in the chains, 0 misses | `check_spares` on `base-10` |
 | global-route overflow | 0 | 0 | `base-10` |
-| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 6 iterations of the ECO's route; routing check and DRC pass (sign-off) | `base-10e` |
-| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10e` |
-| power | -- | 111.6 mW (sign-off power) | `base-10e` |
+| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 5 iterations of the ECO's route; routing check, DRC and LVS pass (sign-off) | `base-10g` |
+| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10g` |
+| power | -- | 111.6 mW (sign-off power) | `base-10g` |
 | testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` | `signoff` bench on `base-10` and its B1 |
 | coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-10` |
 | mutants | 26 of 30 and 14 of 20 | passes, 29 of 30 and 18 of 20; survivors 17, 97 and 102 listed below | `signoff` mutants on `base-10` |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks passed; open: slack, electrical (rows in `signoff/pending`); clocks failed only on its pending row, now removed, since the clock slew miss is gone | `runs/eco_base10.rst` |
+| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (8 slew pins on one net); slack, hold, clocks, routing, DRC, LVS, IR, power and the function checks pass | `runs/eco_base10.rst`, record of 965c4fe |
 | whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; routing, drc, lvs and clocks failed only on pending rows with nothing left to cover (removed); open: slack and electrical, A0's misses with A0's figures | `runs/b1_base10.rst` |
-| B1 base-layer XOR | zero differences | PASS on 17 base layers (B1 on base-10e) | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | not run as one command; its parts took route 2 h 53 min, timing ECO 1 h 45 min, final 12 to 19 min, views 15 min, then A0 sign-off (54 min) beside B1's ECO and sign-off, about 7 h in all (`runs/machine_time.rst`) | `base-10`, `base-10e` |
+| B1 base-layer XOR | zero differences | PASS on 18 base layers (B1 on base-10g) | `make check-base-xor` |
+| make signoff within 6 hours | 6 h | not run as one command; its parts took route 2 h 53 min, timing ECO 1 h 45 min, final 12 to 19 min, views 15 min, then A0 sign-off (54 min) beside B1's ECO and sign-off, about 7 h in all (`runs/machine_time.rst`); `make` now stops the first route after one router pass, which would bring it to about 5 h 45 min, not yet run | `base-10`, `base-10e`, `base-10g` |
 
 ## Status
 
@@ -89,8 +92,18 @@ given SIGNOFF PASS. What stands, from the commit that carries this README:
   and clocks failed only because their pending rows had nothing left to cover (the rows are
   removed), and slack and electrical carry A0's misses. Its base-layer XOR is clean on 17
   layers.
-- Open: setup (-49.0 ps) and the slew misses on one long net, with the ECO's repair session
-  made to time changed nets on global-route estimates (a first try stopped on EST-0104); the
+- Reworked timing ECO, run base-10g (`runs/eco_base10.rst`): the session had counted a path
+  as met because a pin swap left a load without its extracted wire, and no repair since the
+  tree could use SLVT because the database held no SLVT master. Setup is now repaired by
+  sizing and SLVT swaps only, on a copy of the database with the SLVT LEF; long wires are
+  split; the whole block is routed again; and what the route leaves is repaired by Vt swaps
+  applied by odb, with no wire moved. Setup went from -60.0 ps to -12.4 ps after the route and
+  to +4.6 ps after two Vt swaps. The whole sign-off of base-10g (from a clean worktree of
+  965c4fe, `--record`) gave SIGNOFF FAIL with 27 checks passed: every check but electrical
+  passes, slack included; 8 pins at SS (worst 338 ps against 320 ps) lie on `net16026`, a
+  net of 15 loads that the ECO's long-wire split left out by a load count it no longer has
+  (not yet run). `make own-checks FLOW_VARIANT=base10g` passed every check (SLVT 0.16%).
+- Open: the 8 slew pins above; the
   clock tree over its 50 ps budget on `clk` (`runs/clock_tree.rst`: long tree wires that the
   estimate misses by about 50 ps); `make signoff` has not run as one command and now needs
   about 7 hours (`runs/machine_time.rst`).

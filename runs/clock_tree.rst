@@ -323,3 +323,17 @@ otherwise that of base-10::
 
 Sign-off's clock slew check now passes. The skew moved by less than a picosecond on each
 clock, so the second route of the clock nets kept the tree's spread as it was.
+
+After the reworked timing ECO (base-10g)
+----------------------------------------
+
+The ECO of base-10g upsized the same five leaf buffers and routed every net again
+(``eco_base10.rst``). From ``6_final_clocks_slow.log``::
+
+    clock  sinks  kind  early_min  early_max  late_min  late_max  skew  (slow, extracted, ps)
+    pclk     251  flop      249.1      288.4     287.1     328.1   40.9
+    clk    12288  flop      407.0      483.7     471.9     556.3   84.4
+    clk       10  sram      363.7      405.7     415.1     465.3   50.3
+
+The clock check of sign-off passes; ``clk`` stays 34.4 ps over the plan's 50 ps budget and its
+latest sink 56.3 ps over 500 ps.

@@ -195,3 +195,21 @@ The worst setup into ``in_ready_q`` starts at ``in_last`` at SS and at ``in_vali
 worst hold starts at ``in_valid`` at both. The hold at FF that stood at zero on the B1 before
 repair is +15.5 ps here. The worst path out to ``in_ready`` starts at the core reset
 synchronizer (+123.8 ps at SS, +288.4 ps at FF).
+
+B1 on the A0 of base-10g
+------------------------
+
+``make b1-eco FLOW_VARIANT=base10g A0_VARIANT=base10g`` on the A0 after the reworked ECO made
+the same choices (spare group ``0_1``, flag flop ``spare_0_1_sdfhx1_2`` at 13.15, 39.55 um); its
+held route of 113,739 held nets went from 28 violations to 1, and the repair passes then found
+no marker around the 32 nets of the ECO (``FLW-1004``). ``make check-base-xor``::
+
+    BASE XOR PASS: no difference below M1 on 18 layers
+
+(one more layer than before: the SLVT implant of the ECO's Vt swaps). The whole sign-off,
+``signoff run signoff/ulva_fec_b1.toml -D a0=base10g -j 6 --record`` from a clean worktree of
+965c4fe, ran beside A0's::
+
+    SIGNOFF FAIL ulva_fec_b1 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Electrical carries A0's 8 slew pins on ``net16026``; frozen, routing, DRC, LVS and slack pass.

@@ -48,7 +48,7 @@ whole sign-off ran from a clean worktree of 965c4fe with `--record`, and B1 is b
 | coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-10` |
 | mutants | 26 of 30 and 14 of 20 | passes, 29 of 30 and 18 of 20; survivors 17, 97 and 102 listed below | `signoff` mutants on `base-10` |
 | whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (8 slew pins on one net); slack, hold, clocks, routing, DRC, LVS, IR, power and the function checks pass | `runs/eco_base10.rst`, record of 965c4fe |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 23 checks passed; routing, drc, lvs and clocks failed only on pending rows with nothing left to cover (removed); open: slack and electrical, A0's misses with A0's figures | `runs/b1_base10.rst` |
+| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's 8 slew pins; routing, DRC, LVS, frozen and slack pass (B1 on base-10g, record of 965c4fe) | `runs/b1_base10.rst` |
 | B1 base-layer XOR | zero differences | PASS on 18 base layers (B1 on base-10g) | `make check-base-xor` |
 | make signoff within 6 hours | 6 h | not run as one command; its parts took route 2 h 53 min, timing ECO 1 h 45 min, final 12 to 19 min, views 15 min, then A0 sign-off (54 min) beside B1's ECO and sign-off, about 7 h in all (`runs/machine_time.rst`); `make` now stops the first route after one router pass, which would bring it to about 5 h 45 min, not yet run | `base-10`, `base-10e`, `base-10g` |
 

@@ -85,10 +85,10 @@ cts: place
 # The flow's own detailed route only gives the timing ECO the wires that its
 # repair is timed on: the ECO removes every signal wire and routes the whole
 # block again from the guides (flow/eco_route.tcl). So the first route stops
-# after FIRST_ROUTE_ITERATIONS passes of the router, with every net routed and
-# its violations left to the ECO's route. On base-10 the first pass took 22 of
-# the route's 96 minutes. final-noeco, which finishes without the ECO, needs
-# FIRST_ROUTE_ITERATIONS=64.
+# at router iteration FIRST_ROUTE_ITERATIONS, counted from 0, with every net
+# routed and its violations left to the ECO's route. The default of 1 makes two
+# passes, which took 22 and 33 of the 96 minutes of base-10's route.
+# final-noeco, which finishes without the ECO, needs FIRST_ROUTE_ITERATIONS=64.
 FIRST_ROUTE_ITERATIONS ?= 1
 
 route: cts

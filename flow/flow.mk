@@ -111,7 +111,11 @@ ECO_WIRE_SLEW ?= 320
 # The Vt swaps on the routed result of the ECO (flow/eco_vt.tcl) repair setup
 # to ECO_VT_MARGIN ps above the target, on the extraction that sign-off reads.
 ECO_VT_MARGIN ?= 3
-ROUTE_REPAIR_PASSES ?= 6
+
+# Each routed pass of the B1 route repair moves corner spacing markers at the
+# crowded west pin edge rather than clearing them all, so clean comes by
+# chance within a few passes: pass 2 on base-10g, pass 7 on base-11.
+ROUTE_REPAIR_PASSES ?= 12
 
 # Passes of flow/route_repair.tcl after the held route of the B1 ECO
 # (eco/eco.mk): a check around the nets listed in

@@ -4,10 +4,11 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ulva_fec.toml
 JOBS ?= 8
 # SIGNOFF_FLAGS=--record keeps the whole sign-off of make signoff in
-# runs/signoff.csv.
+# runs/signoff.csv. The command refuses --release beside --record, since a
+# release is judged against the record: make release runs it afterwards.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci-flow ci own-checks signoff
+.PHONY: all rom cases model-test lint bench mutants coverage ci-function ci-flow ci own-checks signoff release
 
 all: signoff
 
@@ -68,4 +69,15 @@ signoff: final views
 	wait $$b1 || status=1; \
 	tail -n 60 build/b1-signoff.log; \
 	$(MAKE) --no-print-directory b1-views || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars on both revisions, after make signoff SIGNOFF_FLAGS=--record.
+release:
+	status=0; \
+	signoff run $(B1_SIGNOFF_CONFIG) -D a0=$(FLOW_VARIANT) -j $(B1_JOBS) --release --out build/signoff/release_b1 \
+	  > build/release-b1.log 2>&1 & b1=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) --release --out build/signoff/release || status=1; \
+	wait $$b1 || status=1; \
+	tail -n 40 build/release-b1.log; \
 	exit $$status

@@ -194,3 +194,18 @@ one pass of the router (``FIRST_ROUTE_ITERATIONS``), since the ECO routes every 
 on base-10 that pass took 22 of the route's 96 minutes, so one ``make signoff`` would need
 about 5 h 45 min. The shortened first route has not been run; whether the ECO's repair on
 the extraction of a one-pass route gives the same result is not known.
+
+Run base-11, make signoff as one command
+----------------------------------------
+
+Run base-11 is ``make signoff`` from a clean worktree of 681c3c9 with an empty build folder
+(``signoff_base11.rst``). The flow from synthesis to the hand-off views took 4 h 16 min
+(17:11 to 21:27): synthesis to global route 1 h 11 min, the first detailed route 57 min (two
+router passes, 34.8 GB peak), the timing ECO 1 h 51 min with its route of 1 h 34 min, and
+finish, reports and views 16 min. The make then stopped on two faults of its own, not of the
+design: the sign-off step refused ``--record`` and ``--release`` together, and the B1 route
+repair hit its limit of 6 passes. The own checks ran in about 26 minutes beside B1's ECO.
+The A0 sign-off, the rest of B1 and B1's sign-off were finished by hand from the same
+worktree (times in ``signoff_base11.rst``). With the two faults fixed, the same parts run as
+the make runs them add up to about 5 h 50 min: 4 h 16 min to the views, then A0's sign-off
+(about an hour) beside B1's ECO, repair and sign-off (about 1 h 20 min), then B1's views.

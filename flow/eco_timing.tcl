@@ -157,17 +157,19 @@ proc split_long_wires {limit} {
       if {$slew > $worst} { set worst $slew }
     }
     if {$worst <= $limit || ![llength $loads]} continue
-    # Only wires whose slew grows along them: a driver pin at less than half
-    # the loads' slew. Elsewhere the driver is what is slow, and repair_design
-    # sizes it. Nets with more than eight loads were left out at first, and
-    # sign-off of base-10g found 8 pins over the limit on one of them
-    # (net16026, 15 loads, 317.7 ps in the session and 338 ps at sign-off, its
-    # BUFx5 driver at 107.2 ps).
+    # Only wires whose slew grows along them: the growth, taken as
+    # sqrt(load^2 - driver^2), is at least half the loads' slew, so the driver
+    # pin is under 0.87 of it. Elsewhere the driver is what is slow, and
+    # repair_design sizes it. Nets with more than eight loads were left out at
+    # first, and sign-off of base-10g found 8 pins over the limit on one of
+    # them (net16026, 15 loads, 338 ps). A driver at half the loads' slew was
+    # the bound next, and on base-11 it left net19635 (318.3 ps in the
+    # session, 166.0 ps at its BUFx3) to reach 336.4 ps at sign-off.
     set drive 0.0
     foreach pin [get_pins -quiet -of_objects $stanet -filter "direction == output"] {
       set drive [expr {max($drive, [get_property $pin slew_max])}]
     }
-    if {$drive > $worst / 2.0} {
+    if {$drive > $worst * sqrt(3.0) / 2.0} {
       utl::info FLW 968 [format "Net %s: %d loads up to %.1f ps, %.1f ps at the driver; not split." \
         [$net getName] [llength $loads] $worst $drive]
       continue

@@ -44,6 +44,44 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_VT_MARGIN)
 repair_timing_helper -setup -sequence vt_swap -max_iterations 2000
+
+# SLEW AT THE LOADS
+# The long-wire split of the repair session leaves a net whose driver is
+# slow too, for repair_design to size, and the route can still take a load
+# over the limit: on base-11 net19635 (BUFx3 place19636, two loads) read
+# 318.3 ps in the session with 166.0 ps at its driver, and sign-off found
+# 336.4 ps at _117357_/A. The driver of each load over the limit less
+# ECO_VT_SLEW_MARGIN percent gets its SLVT twin, which has the same outline.
+set slew_limit [expr {$::env(ECO_WIRE_SLEW) * (1.0 - $::env(ECO_VT_SLEW_MARGIN) / 100.0)}]
+set slow_drivers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+  }
+  if {$worst <= $slew_limit} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set twin [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+  if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    utl::warn FLW 1026 [format "Net %s: %.1f ps at %s, driver %s has no SLVT twin." \
+      [$net getName] $worst $worst_pin $master]
+    continue
+  }
+  replace_cell [$inst getName] $twin
+  lappend slow_drivers $net $worst_pin $worst
+}
+foreach {net pin was} $slow_drivers {
+  utl::info FLW 1027 [format "Net %s: %s from %.1f to %.1f ps, driver to SLVT." \
+    [$net getName] $pin $was [get_property [get_pins $pin] slew_max]]
+}
+utl::info FLW 1028 [format "%d drivers of loads over %.1f ps swapped to SLVT." \
+  [expr {[llength $slow_drivers] / 3}] $slew_limit]
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
 # The swaps are applied to the routed database in a session of its own. In

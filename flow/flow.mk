@@ -111,6 +111,9 @@ ECO_WIRE_SLEW ?= 320
 # The Vt swaps on the routed result of the ECO (flow/eco_vt.tcl) repair setup
 # to ECO_VT_MARGIN ps above the target, on the extraction that sign-off reads.
 ECO_VT_MARGIN ?= 3
+# The same step gives the driver of a load over ECO_WIRE_SLEW, less
+# ECO_VT_SLEW_MARGIN percent, its SLVT twin.
+ECO_VT_SLEW_MARGIN ?= 5
 
 # Each routed pass of the B1 route repair moves corner spacing markers at the
 # crowded west pin edge rather than clearing them all, so clean comes by
@@ -142,7 +145,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_WIRE_SLEW=$(ECO_WIRE_SLEW)
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish ECO_FINISH_IN_DB=5_4_eco_routed.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
+	  ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN)
 	cp $(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_route.odb
 
 eco-timing: route

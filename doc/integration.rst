@@ -10,9 +10,10 @@ test pins are on the west edge. The die is 311.04 x 194.40 um and holds ten SRAM
 are routed on M2 to M7, and the supply pins are on M9.
 
 Revision A0 is the base tapeout with spare cells, and B1 is a metal-only change on the A0
-database. Neither revision is signed off yet. The views come from run base-10e, which is run
-base-10 (the present RTL, synthesis to GDS in one run) after its post-route timing ECO, and the
-figures below name the run that gave them. What the ports do is specified in the interface specification. This note
+database. Neither revision is signed off yet. The latest views come from run base-11, the
+first ``make signoff`` of the whole project from a clean checkout (681c3c9). Most figures
+below were measured on run base-10e, base-10 after its post-route timing ECO, and each names
+the run that gave it. Base-11 has the same RTL, floorplan, pins and clock tree settings. What the ports do is specified in the interface specification. This note
 repeats only what the top needs.
 
 Pins
@@ -496,7 +497,9 @@ revisions, and the driver cannot tell them apart from it.
 Hand-off views
 --------------
 
-``make views`` writes the views of the A0 database into ``build/flow/views/<variant>/``. The
+``make views`` writes the views of the A0 database into ``build/flow/views/<variant>/``, and
+``make signoff`` builds them for A0 and B1. Base-11 built A0's in the make and B1's with
+``make b1-views`` once B1 had been finished by hand. The
 base-10e views were written with ``make -o final -o eco-timing -o route views
 FLOW_VARIANT=base10e``. ``make b1-views``
 writes the same set for B1 into ``build/flow/views/b1``. The B1 views there were written from
@@ -551,24 +554,13 @@ The views contain no scan-chain description. The chains can be traced in the net
 What was not checked
 --------------------
 
-Neither revision is signed off. The whole sign-off of A0 on base-10e ended SIGNOFF FAIL with 25
-checks passed. Its clocks check failed only because a pending row had nothing left to cover, and
-slack and electrical stay open. B1 on the same database ended SIGNOFF FAIL with 23 checks passed:
-routing, DRC, LVS and clocks failed only on pending rows with nothing left to cover, and it
-carries A0's two open misses with A0's figures. The misses stand in ``signoff/pending`` with
-these figures:
+Neither revision is signed off. The whole sign-off of A0 on base-11 ended SIGNOFF FAIL with 27
+checks passed. Setup (+3.1 ps at SS) and hold (+2.0 ps at FF) are met, and only electrical
+fails, on one load pin at 336.4 ps of slew against 320 ps at SS (``_117357_/A`` on
+``net19635``). B1 on the same database carries that pin with A0's figure. A fix is in the
+flow and has not been run whole; it changes only the inside of the block.
 
-============  ==========================================================================
-check         base-10e
-============  ==========================================================================
-slack         setup -49.0 ps at SS on 20 endpoints (TNS -208 ps), worst from
-              ``u_engine.u_forward.out_data[241]`` through a BUFx2 driving 78 um; hold met,
-              +1.6 ps at FF
-electrical    5 slew misses at SS on one net (worst 0.429 ns against 0.32 ns), a BUFx5
-              driving four loads about 120 um away
-============  ==========================================================================
-
-The ``clk`` tree still has 83.7 ps of routed register skew. Beyond these misses, the following
+The ``clk`` tree has 84.0 ps of routed register skew on base-11, against the plan's 50 ps. Beyond these misses, the following
 has not been done or checked:
 
 - The SRAM macros have typical views only. The figures that rest on them are estimates: the
@@ -577,10 +569,9 @@ has not been done or checked:
   port budgets with those of its neighbours, nor its Liberty models with its layout.
 - The drop of the chip's grid down to the four copies' M9 pins has not been analysed. Only static
   drop was measured, and current density is not judged.
-- The post-route timing ECO of base-10e left setup 49 ps short on 20 endpoints inside the
-  block. A next ECO will change the block's inside, and the ports and pins will stay as they
-  are.
-- On base-10e the DRC deck ran on 128 of the die's 640 windows, and 63,835 markers in 18 rules
+- The next run closes the slew pin above inside the block. The ports and pins will stay as
+  they are.
+- On base-11 the DRC deck ran on 128 of the die's 640 windows, and 63,980 markers in 18 rules
   that stock blocks also break were not judged. The kit has no antenna rules, and the router
   reported no antenna violation.
 - There is no shift-mode Liberty model. The SPEF files per corner come from one set of rules,

@@ -269,6 +269,17 @@ released too, the repair was clean after three routed passes, and sign-off's rou
 LVS checks passed on the result. The record "B1 on the routed A0 of base-10" in ``runs/``
 gives the lines.
 
+On the routed A0 of run base-11 (``make signoff`` of 681c3c9) the ECO made the same choices
+again (decode from ``_178311_``, active low, spare group ``0_1`` with the flag flop
+``spare_0_1_sdfhx1_2`` at 13.15, 39.55 um, 45 pin edits); 2,653 held nets came within 5 um of a
+touched net, and the held route ended with 0 violations. Its route repair was not clean after
+the six passes that ``make b1-eco`` then allowed: one to six corner spacing markers between ECO
+and held wires on M2 and M3, within x 9 to 21 um and y 39 to 43 um, moved from pass to pass.
+The repair went on by hand with the same script and was clean at the check of pass 8; the
+limit is now 12 passes. Fill, report and GDS followed as in ``make b1-eco``. The base-layer XOR
+against base-11's A0 GDS is clean on 18 layers. B1's whole sign-off (``--record``) gave SIGNOFF FAIL with 28 checks passed: frozen, routing, DRC, LVS and slack pass, and electrical fails only on A0's slew pin (``_117357_/A``, 336.4 ps at SS). The record "Run base-11"
+in ``runs/`` gives the lines.
+
 Open items
 ----------
 
@@ -277,7 +288,9 @@ Open items
   base-10 three and a short. On base-10 the route repair cleared them in three passes, and
   sign-off's routing, DRC and LVS checks then passed. On the A0 after the timing ECO
   (base-10e) the repair was clean after two routed passes, and B1's whole sign-off found no
-  routing, DRC or LVS miss ("B1 on the routed A0 of base-10" in ``runs/``).
+  routing, DRC or LVS miss ("B1 on the routed A0 of base-10" in ``runs/``). On base-11 it
+  needed seven routed passes, and each pass moved the markers rather than clearing them, so
+  the repair reaches clean by chance and not by converging.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

@@ -263,3 +263,13 @@ committed state.
      - 0 (router)
      - 14,525
      - ``eco_base10.rst``
+   * - base-11
+     - 681c3c9 from a clean checkout, ``make signoff`` (flow, timing ECO, views, own checks, B1); A0 sign-off and the rest of B1 finished by hand
+     - GDS and views; whole sign-off of A0 and B1 with ``--record``
+     - +3.1
+     - 0
+     - met (+2.0 at FF)
+     - 0
+     - 0 (router)
+     - 14,525
+     - ``signoff_base11.rst``

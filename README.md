@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-10e, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-11, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -15,103 +15,72 @@ keeps the review findings and the tests that cover them, `doc/respin.rst` the B1
 
 ## Targets and results
 
-Figures come from the runs named; `runs/README.rst` lists every run. Timing is at SS for
-setup (FF added for hold), with scan flops, 5% derates and 27 ps of setup and 8 ps of hold
-uncertainty. Run `base-10` is the present RTL (11edf0a) taken from synthesis to GDS by
-`make route` and `make final` from a clean worktree of 0dc37d0 (`runs/route_base10.rst`).
-Run `base-10e` is base-10 after the post-route timing ECO of 5c240bf (`make eco-timing`,
-`runs/eco_base10.rst`); its whole sign-off ran from a clean worktree of 5c240bf with
-`--record` (`runs/signoff.csv`), and B1 is built on it (`runs/b1_base10.rst`). Run `base-10g`
-is base-10 after the reworked timing ECO of 22ac2b7 and 965c4fe (setup repair by sizing and
-SLVT swaps only, long wires split, Vt swaps on the routed result; `runs/eco_base10.rst`); its
-whole sign-off ran from a clean worktree of 965c4fe with `--record`, and B1 is built on it.
+Figures come from run `base-11` unless the row names another; `runs/README.rst` lists every
+run. Run base-11 is `make signoff` from a clean worktree of 681c3c9 with an empty build
+folder: synthesis to GDS, the post-route timing ECO, the views, the own checks and B1
+(`runs/signoff_base11.rst`). Two faults of the make stopped parts of it, and those parts were
+finished by hand on the same database from the same worktree: the A0 sign-off (the make had
+given `--record` and `--release` to one run, which the command refuses) and B1 from the
+seventh pass of its route repair (the make allowed six). Both sign-offs ran with `--record`
+(`runs/signoff.csv`). Timing is at SS for setup (FF added for hold), with scan flops, 5%
+derates and 27 ps of setup and 8 ps of hold uncertainty.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 909 ps | met: WNS +4.6 ps at SS, +121.5 ps at TT (sign-off slack 42 of 42; base-10 -60.0 ps, base-10e -49.0 ps) | `base-10g` |
-| hold at SS, TT and FF | no negative slack | met, +4.4 ps at FF, +9.8 ps at TT, +12.2 ps at SS (sign-off; base-10 -45.3 ps at FF) | `base-10g` |
-| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | 84.4 ps on `clk`, 40.9 ps on `pclk`, latest sink 556.3 ps (base-10e 83.7 and 40.9 ps) | `base-10g`, `runs/clock_tree.rst` |
-| port-register skew | within 45.5 ps of the mean arrival | passes (sign-off) | `base-10g` |
-| clock slew | at most 60 ps at TT | passes (sign-off; 61.2 ps on base-10 before the ECO upsized five leaf buffers) | `base-10g` |
-| signal slew | at most 320 ps at SS | 8 pins over at SS (7 at TT and FF), worst 338 ps, all on one net of 15 loads that the ECO did not split (sign-off; base-10 26 pins, base-10e 5) | `base-10g` |
+| core clock at SS | 909 ps | met: WNS +3.1 ps at SS, +117.0 ps at TT, +131.7 ps at FF (sign-off slack, 42 of 42) | sign-off |
+| hold at SS, TT and FF | no negative slack | met: +2.0 ps at FF, +11.2 ps at TT, +13.8 ps at SS | sign-off |
+| signal slew | at most 320 ps at SS | **1 pin over at SS** in both modes, `_117357_/A` at 336.4 ps (TT and FF pass; base-10g had 8 pins at up to 338 ps) | sign-off electrical |
+| clock slew | at most 60 ps at TT | passes | sign-off clocks |
+| port-register skew | within 45.5 ps of the mean arrival | passes | sign-off clocks |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | **84.0 ps on `clk`**, 40.6 ps on `pclk`; latest `clk` sink 550.6 ps against 500 ps | `6_final_clocks_slow.log`, `runs/clock_tree.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
-| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis (sign-off size) | `base-10` |
-| outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 (sign-off goals) | `base-10` |
-| SLVT share | at most 28% of cells | 0.16% on the routed netlist (the ECO's setup repair; no stage before it had SLVT masters) | `check_vt` on `base-10g` |
-| spare cells | about 2% of cell area, a group in every 25 um square | every free 25 um square covered, spare flops in the chains, 0 misses | `check_spares` on `base-10` |
-| global-route overflow | 0 | 0 | `base-10` |
-| routing | M1 to M7, no violation | M2 to M7 used; 0 router violations after 5 iterations of the ECO's route; routing check, DRC and LVS pass (sign-off) | `base-10g` |
-| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | `signoff` ir on `base-10g` |
-| power | -- | 111.6 mW (sign-off power) | `base-10g` |
-| testbench | every run passes | 12 runs, 16 of 16 items (A0); 12 runs under `+revision=B1` | `signoff` bench on `base-10` and its B1 |
-| coverage | 90% of lines and branches | passes, 3 of 3 items | `signoff` coverage on `base-10` |
-| mutants | 26 of 30 and 14 of 20 | passes, 29 of 30 and 18 of 20; survivors 17, 97 and 102 listed below | `signoff` mutants on `base-10` |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (8 slew pins on one net); slack, hold, clocks, routing, DRC, LVS, IR, power and the function checks pass | `runs/eco_base10.rst`, record of 965c4fe |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's 8 slew pins; routing, DRC, LVS, frozen and slack pass (B1 on base-10g, record of 965c4fe) | `runs/b1_base10.rst` |
-| B1 base-layer XOR | zero differences | PASS on 18 base layers (B1 on base-10g) | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | not run as one command; its parts took route 2 h 53 min, timing ECO 1 h 45 min, final 12 to 19 min, views 15 min, then A0 sign-off (54 min) beside B1's ECO and sign-off, about 7 h in all (`runs/machine_time.rst`); `make` now stops the first route after one router pass, which would bring it to about 5 h 45 min, not yet run | `base-10`, `base-10e`, `base-10g` |
+| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis | sign-off size |
+| outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 | sign-off goals |
+| SLVT share | at most 28% of cells | 0.15% | own check `check_vt` |
+| spare cells | about 2% of cell area, a group in every 25 um square | 0 misses | own check `check_spares` |
+| routing | M1 to M7, no violation | 0 router violations after the ECO's route; routing, DRC and LVS pass | sign-off |
+| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | sign-off ir |
+| power | -- | 111.6 mW | sign-off power |
+| cell area | -- | 14,525 um2 of standard cells, wire 1.18 m | sign-off figures |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items (survivors 17, 97 and 102, `runs/mutant_survivors.rst`) | sign-off |
+| own checks | every check passes | pass, 65 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
+| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (the one slew pin) | record of 681c3c9 |
+| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's slew pin; frozen, routing, DRC, LVS and slack pass | record of 681c3c9 |
+| B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
+| make signoff within 6 hours | 6 h | flow to views 4 h 16 min; the whole make with its two faults fixed estimated at about 5 h 50 min, not yet run so (`runs/machine_time.rst`) | base-11 |
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not named: no clean `make signoff` has
-given SIGNOFF PASS. What stands, from the commit that carries this README:
+The design is **not signed off**, and release 1.0 is not named. The release bars
+(`make release`) were not run, since the whole sign-off failed.
 
 - Closed: specification, interface specification and review table; reference model and
-  generated cases; full RTL at 32 lanes; testbench (12 runs in A0, 12 under B1) with mutants
-  and coverage passing; constraints by mode passing `signoff --early`; the flow to GDS with
-  scan flops, spare cells, the designed floorplan, power grid and balanced clock trees; the
-  project's own checks, each seen to fail on spoiled inputs (`make check-bad-inputs`); the B1
-  RTL patch, ECO script and sign-off configuration; hand-off views of A0 (`make views`).
-- A0, run base-10: synthesis to GDS in one run, routed with 0 router violations in 1 h 36 min
-  at 14 threads. Its whole sign-off gave SIGNOFF OPEN with 25 checks passed; open were setup
-  -60.0 ps at SS, hold -45.3 ps at FF on 31 endpoints, two clock pins at 61.2 ps of slew at TT
-  and 26 signal pins over the slew limit (`runs/route_base10.rst`).
-- Post-route timing ECO, now a step of `make final` (`runs/eco_base10.rst`): repair on the
-  routed database's own extraction (five leaf clock buffers upsized, 15 slew buffers, 132
-  hold buffers, 201 cells resized for setup), then the whole block routed again from its
-  guides (1 h 34 min, 0 violations). A route of the 553 touched nets alone, with all others
-  held, left 290 markers on them and was dropped. On base-10e the whole sign-off gave SIGNOFF
-  FAIL with 25 checks passed: hold is met (+1.6 ps at FF), the clock slew miss is gone (the
-  clocks check failed only because its pending row had nothing left to cover; the row is
-  removed), and slew misses fell from 26 to 5 pins on one net. Setup stays at -49.0 ps on 20
-  endpoints: the worst path was already -51.4 ps before the ECO, whose repair session
-  counted it as met while timing the nets it changed from wire load models (EST-0027).
-- Own checks: `make own-checks` passed every check on base-10 (floorplan and scan, Vt share,
-  spares, scan shift through all eight chains, the four-state reset check on the synthesized
-  netlist, the final netlist and the RTL, and the equivalence of the rewritten RTL against
-  the freeze). `make own-checks FLOW_VARIANT=base10e` passed every check too; its SLVT share
-  is still 0%, so the ECO's setup repair used no SLVT cell although it may.
-- B1: the route repair after the ECO's held route now works. Its check and route run in
-  sessions of their own (a route after the check in one session treated every net as
-  routable and stopped on DRT-1231), held guides are kept, and A0 nets that a marker names
-  are routed again too. On base-10 three routed passes cleared the short and the three corner
-  spacing misses, and sign-off's routing, DRC and LVS checks passed on the result. On
-  base-10e `make b1-eco` was clean after two routed passes. Its whole sign-off (from a clean
-  worktree of 8139fa7, `--record`) gave SIGNOFF FAIL with 23 checks passed: routing, DRC, LVS
-  and clocks failed only because their pending rows had nothing left to cover (the rows are
-  removed), and slack and electrical carry A0's misses. Its base-layer XOR is clean on 17
-  layers.
-- Reworked timing ECO, run base-10g (`runs/eco_base10.rst`): the session had counted a path
-  as met because a pin swap left a load without its extracted wire, and no repair since the
-  tree could use SLVT because the database held no SLVT master. Setup is now repaired by
-  sizing and SLVT swaps only, on a copy of the database with the SLVT LEF; long wires are
-  split; the whole block is routed again; and what the route leaves is repaired by Vt swaps
-  applied by odb, with no wire moved. Setup went from -60.0 ps to -12.4 ps after the route and
-  to +4.6 ps after two Vt swaps. The whole sign-off of base-10g (from a clean worktree of
-  965c4fe, `--record`) gave SIGNOFF FAIL with 27 checks passed: every check but electrical
-  passes, slack included; 8 pins at SS (worst 338 ps against 320 ps) lie on `net16026`, a
-  net of 15 loads that the ECO's long-wire split left out by a load count it no longer has
-  (not yet run). `make own-checks FLOW_VARIANT=base10g` passed every check (SLVT 0.16%).
-- Open: the 8 slew pins above; the
-  clock tree over its 50 ps budget on `clk` (`runs/clock_tree.rst`: long tree wires that the
-  estimate misses by about 50 ps); `make signoff` has not run as one command and now needs
-  about 7 hours (`runs/machine_time.rst`).
-- Known weak: mutants survive that change nothing at the ports (survivors 17, 97 and 102 of
-  the base-10 run: a lane group's clock gate held open, a constant in the LDPC walk's
-  remainder logic, and the check-read term of the totals SRAM enable held high). The bench may not
-  look inside the design, so only the sign-off's own analyses could settle them. `.ci/run` on a clean
-  clone of 83c8634 with an empty HOME passed in 19.9 minutes, against the 20-minute aim.
+  generated cases; RTL at 32 lanes, frozen; testbench, coverage and mutants; constraints by
+  mode; the flow to GDS with scan, spare cells, floorplan, power grid and clock trees; the
+  post-route timing ECO; the own checks; B1's patch, ECO and sign-off configuration; hand-off
+  views; integration and respin notes. On base-11 every sign-off check of A0 passes but one.
+- Open, A0: one load pin at 336.4 ps of slew against 320 ps at SS, on `net19635` (a BUFx3
+  driving two loads). The ECO's long-wire split passed it over because its driver slew (166.0
+  ps) was just over half the loads' slew (318.3 ps in the ECO session). Two fixes are
+  committed after 681c3c9 and not yet in a full run: the split now takes every net whose slew
+  grows along its wire by at least half (tried in the repair session on base-11, where it
+  splits `net19635` among 10 wires), and the Vt step gives the driver of any load still over
+  the limit its SLVT twin (tried on base-11's routed result, where it took the pin from 336.4
+  to 322.8 ps, not enough alone). The miss stands in `signoff/pending` for A0 and B1.
+- Open, clock tree: `clk` spreads 84.0 ps over its registers against the plan's 50 ps budget,
+  and its latest sink is 50.6 ps over the 500 ps insertion budget. Sign-off's clock checks
+  pass and setup and hold close with this tree. Three attempts are recorded in
+  `runs/clock_tree.rst` (lane-group gates cloned by region, long leaves kept from slowing,
+  the second balancing after the SRAMs); the cause left is long tree wires whose routed delay
+  the tree's estimate misses by about 50 ps.
+- Open, flow: the B1 route repair moves corner spacing markers at the west pin edge from pass
+  to pass rather than converge; it was clean at pass 8 on base-11 and at pass 2 on base-10g.
+- Known weak: mutants 17, 97 and 102 survive. Their changes were traced to internal state
+  only, with equal port traces in every cycle, and the RTL shows why no port sees them
+  (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`
+  on a clean clone of 83c8634 with an empty HOME passed in 19.9 minutes, against the
+  20-minute aim.
 
 ### RTL freeze
 
@@ -164,7 +133,8 @@ ROM generator import it) and `pytest`.
 | `make b1-ready-paths` | slack of the paths through B1's `in_ready` register at SS and FF |
 | `make eco-timing` | the post-route timing ECO alone, on the routed database of `FLOW_VARIANT` |
 | `make finish-only` | fill, final report and GDS of a routed database, without the timing ECO |
-| `make signoff` | the whole flow, `signoff run` and the own checks beside B1's ECO and sign-off, outside CI |
+| `make signoff` | the whole flow, `signoff run` and the own checks beside B1's ECO and sign-off, outside CI (`SIGNOFF_FLAGS=--record` keeps the figures) |
+| `make release` | the release bars of both revisions, after a recorded `make signoff` |
 
 `.ci/run` installs what the tests need and calls `make ci`.
 

@@ -255,7 +255,7 @@ committed state.
      - ``eco_base10.rst``
    * - base-10g
      - base-10 with the timing ECO of 22ac2b7 and 965c4fe (sizing and SLVT swaps, long wires split, whole block routed again, Vt swaps on the routed result)
-     - GDS (ECO by hand from ``/work/main``, ``make finish-only``); sign-off figures
+     - GDS (ECO by hand from the working tree, ``make finish-only``); sign-off figures
      - +4.6
      - 0
      - met (+4.4 at FF)

@@ -2,6 +2,7 @@
   "top": "ulva_fec",
   "files": [
     "rtl/ulva_sync2.sv",
+    "rtl/ulva_sync2_clear.sv",
     "rtl/ulva_reset_sync.sv",
     "rtl/ulva_clock_gate.sv",
     "rtl/ulva_tie_lead.sv",

@@ -23,7 +23,7 @@
  endmodule
 --- a/rtl/ulva_apb_regs.sv
 +++ b/rtl/ulva_apb_regs.sv
-@@ -158,22 +158,28 @@
+@@ -163,22 +163,28 @@
    logic        last_at_cap;
    logic        last_error;
    logic        block_done;
@@ -52,7 +52,7 @@
        if (done_event) begin
          last_converged <= done_converged;
          last_at_cap <= done_at_cap;
-@@ -188,15 +194,14 @@
+@@ -193,15 +199,14 @@
    end
  
    // READ DATA

@@ -268,7 +268,6 @@ connect_pin [$tie_low findITerm L] $lead_bit0
 # reset is the D net of prst_prev, which follows it.
 set toggle_sync_n [output_net [synchronizer_output u_apb.u_done_sync]]
 set reference_n [output_net [register u_apb.done_reference]]
-set core_in_reset_n [output_net [synchronizer_output u_apb.u_core_reset_sync]]
 set at_cap_n [output_net [register u_apb.u_done_event.done_at_cap]]
 set converged_n [output_net [register u_apb.u_done_event.done_converged]]
 set apb_reset [[[register u_apb.prst_prev] findITerm D] getNet]
@@ -364,7 +363,7 @@ set set_n [new_net b1_no_convergence_set_n]
 set flag_set [new_net b1_no_convergence_set]
 gate NOR2x1 $place [list A $toggle_sync_n B $reference_n Y $toggle_both_low]
 gate AOI21x1 $place [list A1 $toggle_sync_n A2 $reference_n B $toggle_both_low Y $toggle_differs]
-gate NAND2x1 $place [list A $core_in_reset_n B $toggle_differs Y $event_n]
+gate INVx2 $place [list A $toggle_differs Y $event_n]
 gate INVx2 $place [list A $at_cap_n Y $at_cap]
 gate NAND2x1 $place [list A $at_cap B $converged_n Y $set_n]
 gate NOR2x1 $place [list A $event_n B $set_n Y $flag_set]

@@ -63,8 +63,8 @@ module ulva_apb_regs (
   logic        prst_prev;
   logic [31:0] scratch;
 
-  // The toggle also flips once as an APB reset ends, so the core picks up the
-  // reset values without a write.
+  // The toggle also flips once as an APB reset ends, so the core copy loads
+  // the reset values again.
   always_ff @(posedge pclk) begin
     if (prst) begin
       job_enable <= 1'b1;
@@ -90,6 +90,7 @@ module ulva_apb_regs (
   ulva_config_copy u_config_copy (
     .clk                (clk),
     .rst                (rst),
+    .apb_rst            (apb_rst_core),
     .toggle             (config_toggle),
     .job_enable         (job_enable),
     .early_stop         (early_stop),
@@ -128,12 +129,11 @@ module ulva_apb_regs (
     .status_free     (status_free)
   );
 
-  ulva_sync2 #(
-    .WIDTH(1)
-  ) u_done_sync (
-    .clk(pclk),
-    .d  (done_toggle),
-    .q  (done_toggle_sync)
+  ulva_sync2_clear u_done_sync (
+    .clk  (pclk),
+    .clear(prst),
+    .d    (done_toggle),
+    .q    (done_toggle_sync)
   );
 
   ulva_sync2 #(
@@ -144,14 +144,19 @@ module ulva_apb_regs (
     .q  (core_in_reset)
   );
 
-  // The edge detector is masked while either side is in reset. Its reference
-  // follows the synchronized toggle in reset too, so it has reloaded when a
-  // reset ends, and it returns to the core as the acknowledge.
+  // The APB reset empties the synchronizer and clears the reference, and the
+  // core side clears the toggle with it, so an APB reset of any width leaves
+  // all three equal and reads as no block. A core reset needs no mask: it
+  // never moves the toggle, so a status beat taken before it is counted. The
+  // reference returns to the core as the acknowledge.
   always_ff @(posedge pclk) begin
-    done_reference <= done_toggle_sync;
+    if (prst)
+      done_reference <= 1'b0;
+    else
+      done_reference <= done_toggle_sync;
   end
 
-  assign done_event = ~prst & ~core_in_reset & (done_toggle_sync != done_reference);
+  assign done_event = ~prst & (done_toggle_sync != done_reference);
 
   // STATUS AND COUNTERS
   logic        last_converged;

@@ -2,6 +2,7 @@
 module ulva_config_copy (
   input  logic       clk,
   input  logic       rst,
+  input  logic       apb_rst,             // APB reset, synchronized to clk
   input  logic       toggle,              // pclk domain
   input  logic       job_enable,          // pclk domain, held with the toggle
   input  logic       early_stop,
@@ -14,7 +15,6 @@ module ulva_config_copy (
 
   logic toggle_sync;
   logic reference;
-  logic load;
 
   ulva_sync2 #(
     .WIDTH(1)
@@ -24,25 +24,32 @@ module ulva_config_copy (
     .q  (toggle_sync)
   );
 
-  // The first cycle after a core reset always loads, whatever the write count.
-  // A reference set to the inverse of the toggle in reset would miss the load
-  // when the toggle moves in the last cycle of reset.
-  assign load = ~cfg_loaded | (toggle_sync != reference);
-
+  // The copy is loaded only when the synchronized toggle moves. It is reset
+  // with the APB side to the CONFIG reset values, and a core reset leaves it
+  // alone, so it never has to be loaded without a toggle. In the APB reset
+  // the reference follows the toggle, so a toggle cleared late in the reset
+  // loads the copy again.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (apb_rst) begin
       reference <= toggle_sync;
-      cfg_loaded <= 1'b0;
-      cfg_job_enable <= 1'b0;
+      cfg_job_enable <= 1'b1;
       cfg_early_stop <= 1'b1;
       cfg_iteration_limit <= 6'd63;
-    end else if (load) begin
+    end else if (toggle_sync != reference) begin
       reference <= toggle_sync;
-      cfg_loaded <= 1'b1;
       cfg_job_enable <= job_enable;
       cfg_early_stop <= early_stop;
       cfg_iteration_limit <= iteration_limit;
     end
+  end
+
+  // Low in the first cycle after a core reset, so that job_ready rises after
+  // the fourth clk edge after rst_n rises.
+  always_ff @(posedge clk) begin
+    if (rst)
+      cfg_loaded <= 1'b0;
+    else
+      cfg_loaded <= 1'b1;
   end
 
 endmodule

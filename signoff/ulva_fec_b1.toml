@@ -114,7 +114,7 @@ reason = "toggle that flips on every CONFIG write and once after an APB reset, t
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.job_enable", "u_apb.early_stop", "u_apb.iteration_limit"]
-reason = "CONFIG values held in pclk and copied into clk only when the synchronized toggle differs from the core reference"
+reason = "CONFIG values held in pclk and copied into clk only when the synchronized toggle differs from the core reference; the copy is reset with the APB side to the CONFIG reset values and never loaded otherwise"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -125,7 +125,7 @@ reason = "acknowledge toggle of the block-done event, taken back into clk by a t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_done_event.done_toggle"]
-reason = "block-done toggle, flipped when a status beat is taken and held until acknowledged, taken into pclk by a two-flop synchronizer"
+reason = "block-done toggle, flipped when a status beat is taken, held until acknowledged and cleared by the APB reset, taken into pclk by a two-flop synchronizer whose input the APB reset gates to empty it"
 
 [[crossing]]
 scheme = "qualified"
@@ -135,7 +135,7 @@ reason = "last block's result bits, held with the block-done toggle and sampled 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_done_event.core_reset_level"]
-reason = "core reset level for STATUS bit 0 and for masking the block-done edge detector, taken into pclk by a two-flop synchronizer"
+reason = "core reset level for STATUS bit 0, taken into pclk by a two-flop synchronizer"
 
 # SCAN
 [[inserted]]

@@ -2,6 +2,7 @@
   "top": "ulva_fec",
   "files": [
     "build/b1/rtl/ulva_sync2.sv",
+    "build/b1/rtl/ulva_sync2_clear.sv",
     "build/b1/rtl/ulva_reset_sync.sv",
     "build/b1/rtl/ulva_clock_gate.sv",
     "build/b1/rtl/ulva_tie_lead.sv",

@@ -36,12 +36,15 @@ check-reset-x:
 # three files of the channel port retiming are proved together against the
 # frozen top level instead, at the channel macro pins.
 RTL_FREEZE ?= 6f64de8
+# Functional mends after the freeze, as COMMIT:FILE, each file then proved
+# against its mend.
+RTL_MENDS ?= 11eebbd:rtl/ulva_apb_regs.sv 11eebbd:rtl/ulva_config_copy.sv 11eebbd:rtl/ulva_sync2_clear.sv
 
 check-reset-x-rtl:
 	$(PYTHON) scripts/check_reset_x.py --rtl --work $(CHECK_WORK)/reset_x_rtl
 
 check-equiv-rtl:
-	scripts/equiv_rtl.sh $(RTL_FREEZE) $(CHECK_WORK)/equiv_rtl
+	scripts/equiv_rtl.sh $(RTL_FREEZE) $(CHECK_WORK)/equiv_rtl $(RTL_MENDS)
 
 # CHECKS ON SPOILED INPUTS
 check-bad-inputs:

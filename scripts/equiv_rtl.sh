@@ -2,8 +2,16 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-revision=${1:?usage: scripts/equiv_rtl.sh REVISION [WORK]}
+revision=${1:?usage: scripts/equiv_rtl.sh REVISION [WORK [MEND:FILE ...]]}
 work=$(mkdir -p "${2:-$root/build/checks/equiv_rtl}" && cd "${2:-$root/build/checks/equiv_rtl}" && pwd)
+shift $(($# < 2 ? $# : 2))
+
+# A functional mend after the freeze makes its commit the reference of the
+# files it changed, so that later edits of them must still be proved.
+declare -A base
+for mend in "$@"; do
+  base[${mend#*:}]=${mend%%:*}
+done
 
 miss() {
   echo "MISS equiv_rtl: $1"
@@ -11,7 +19,9 @@ miss() {
 }
 
 # INPUTS
-git -C "$root" rev-parse --verify --quiet "$revision^{commit}" >/dev/null || miss "no revision $revision"
+for commit in "$revision" "${base[@]}"; do
+  git -C "$root" rev-parse --verify --quiet "$commit^{commit}" >/dev/null || miss "no revision $commit"
+done
 [ -n "${FLOW_HOME:-}" ] || miss "FLOW_HOME is not set, so the ASAP7 cells of the wrappers are unknown"
 liberty_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 liberty="$liberty_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $liberty_dir/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"
@@ -22,12 +32,20 @@ done
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   || miss "cannot read design.json"
 changed=""
+for mended in "${!base[@]}"; do
+  case " $files " in
+    *" $mended "*) ;;
+    *) miss "mended file $mended is not in design.json" ;;
+  esac
+done
 for file in $files; do
-  git -C "$root" cat-file -e "$revision:$file" 2>/dev/null || miss "$file is not in $revision"
-  git -C "$root" diff --quiet "$revision" -- "$file" || changed="$changed $file"
+  reference=${base[$file]:-$revision}
+  git -C "$root" cat-file -e "$reference:$file" 2>/dev/null || miss "$file is not in $reference"
+  git -C "$root" diff --quiet "$reference" -- "$file" || changed="$changed $file"
+  [ "$reference" = "$revision" ] || echo "ok   equiv_rtl $file is judged against its mend $reference"
 done
 if [ -z "$changed" ]; then
-  echo "ok   equiv_rtl no file of design.json differs from $revision"
+  echo "ok   equiv_rtl no file of design.json differs from $revision or its mend"
   exit 0
 fi
 
@@ -55,10 +73,11 @@ for file in $changed; do
       ;;
   esac
   module=$(basename "$file" .sv)
+  reference=${base[$file]:-$revision}
   old=$work/${module}_old.sv
-  git -C "$root" show "$revision:$file" | sed "s/^module $module\b/module ${module}_old/" >"$old"
+  git -C "$root" show "$reference:$file" | sed "s/^module $module\b/module ${module}_old/" >"$old"
   if [ "$(grep -c "^module ${module}_old\b" "$old")" -ne 1 ]; then
-    echo "MISS equiv_rtl $module: no single module $module in $revision:$file"
+    echo "MISS equiv_rtl $module: no single module $module in $reference:$file"
     failures=$((failures + 1))
     continue
   fi
@@ -95,7 +114,7 @@ EOF
     log=$work/${module}_$direction.log
     if yosys -q -l "$log" "$script" >/dev/null 2>&1 && grep -q "Equivalence successfully proven" "$log"; then
       proven=$(grep -m1 -o "Of those cells [0-9]* are proven" "$log" | cut -d' ' -f4)
-      echo "ok   equiv_rtl $module $direction: $proven equiv cells proven against $revision"
+      echo "ok   equiv_rtl $module $direction: $proven equiv cells proven against $reference"
     else
       echo "MISS equiv_rtl $module $direction: $(grep -m1 "ERROR" "$log") (log in $log)"
       failures=$((failures + 1))

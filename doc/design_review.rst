@@ -170,9 +170,11 @@ Second review
 After RTL freeze
 ----------------
 
-This row came from the sign-off of a routed run, not from a review of the plan. The change was
+Row F1 came from the sign-off of a routed run, not from a review of the plan. The change was
 checked against the specification's Pipeline section and the SRAM input rule under Clock trees
-in its Floorplan section, and the plan itself is unchanged.
+in its Floorplan section, and the plan itself is unchanged. Rows F2 to F4 came from port cases
+of the block-done and configuration crossings against the interface specification's Registers
+section and the plan's Crossings section, which now states the mended behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,38 @@ in its Floorplan section, and the plan itself is unchanged.
        the retiming proof of ``make check-equiv-rtl`` against the frozen RTL; bench figures
        ``cycles``, ``ldpc_iteration_cycles`` and ``polar_iteration_cycles`` unchanged. Timing
        is judged by the next routed run, which has not been made yet.
+   * - F2
+     - A core reset that falls 0.4 to 8.5 ns after a taken status beat lost that block's done
+       event in A0 and B1 (4 to 6 of 40 spacings, varying with the pclk phase): BLOCKS stayed
+       unchanged and STATUS bit 8 clear. The pclk edge detector was masked by the synchronized
+       core reset level, which could arrive with or before the new toggle value while the
+       reference took it.
+     - serious
+     - The edge detector is masked by the APB reset alone. A core reset never moves the toggle,
+       because a status beat needs ``out_valid``, which the core reset clears. B1's
+       no-convergence flag takes the same event, in its RTL patch and in its ECO gates.
+     - Bench run ``reset_core_spacing`` in A0 and B1 (B1 also checks STATUS bit 9).
+   * - F3
+     - An APB reset pulse that held no pclk edge (124 of 288 pulses), or one edge with
+       ``presetn`` falling less than one clk period before it (9 of 288), read as a finished
+       block after an odd number of blocks: BLOCKS 1 and STATUS 0x100. The pclk synchronizer
+       still carried the old toggle value when the core side's clear reached it after ``prst``
+       had fallen.
+     - serious
+     - The APB reset gates the input of the pclk synchronizer of the block-done toggle and clears
+       the reference, so after the two pclk edges of any APB reset the toggle, the synchronizer
+       and the reference are all zero. A block whose status beat is taken just after the reset
+       ends is still counted, which a longer mask of the detector would lose.
+     - Bench run ``reset_apb_pulse`` in A0 and B1.
+   * - F4
+     - In the first clk cycle after every core reset, the core's configuration copy loaded the
+       pclk CONFIG flops without a qualifier, and ``cfg_job_enable`` reached the ``job_ready``
+       register in the next cycle. A CONFIG write close to the release of ``rst_n`` could leave
+       these flops metastable or with a mix of old and new bits. The crossing's reason claimed a
+       qualified copy.
+     - serious
+     - The copy is reset with the APB side, through the APB reset synchronizer in clk, to the
+       CONFIG reset values, is kept over a core reset and loads only when the synchronized
+       toggle differs from its reference. ``job_ready`` keeps its timing after a core reset.
+     - Sign-off's crossing check with the written reason; bench runs ``reset_core``,
+       ``reset_apb`` and ``reset_edge``.

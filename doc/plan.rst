@@ -295,20 +295,24 @@ Crossings
 
 - Configuration (pclk to clk): the register values are held in the pclk domain and qualified by
   a toggle that flips on every write to CONFIG and once when an APB reset ends. The core copies
-  the values when the synchronized toggle differs from its reference, and also in the first
-  cycle after a core reset, whatever the toggle's value, so the copy never depends on the
-  number of earlier writes. ``job_ready`` stays low until that copy is loaded.
+  the values only when the synchronized toggle differs from its reference. The copy is reset
+  with the APB side (through the APB reset synchronizer in clk) to the CONFIG reset values and
+  is kept over a core reset, so it always matches CONFIG and is never loaded without the
+  toggle. ``job_ready`` stays low in the first cycle after a core reset.
 - Block done (clk to pclk): a toggle flips when a status beat is taken at the output port, and
   the block's converged, at-cap and error bits are held with it. The pclk side counts an edge
   of the synchronized toggle, samples the held bits, and returns its toggle value as an
   acknowledge through a synchronizer of its own; the next status beat waits for it, so no event
   is lost however short the blocks are. The core side of this crossing is reset by the APB
   reset (through a third synchronizer into clk), never by the core reset, because a core reset
-  shorter than a pclk period would otherwise clear the toggle unseen.
+  shorter than a pclk period would otherwise clear the toggle unseen. A core reset never moves
+  the toggle, since a status beat needs ``out_valid``, which the reset clears, so the edge
+  detector is not masked by it and a block whose status beat was taken before it is counted.
+  The APB reset clears the toggle, gates the input of the pclk synchronizer and clears the
+  reference. After the two ``pclk`` edges of any APB reset all three are zero, so a reset of
+  one domain never reads as a finished block.
 - Core reset level (clk to pclk): a register set by the core reset, through a two-flop
-  synchronizer. The pclk-side edge detector is masked while either domain is in reset and
-  reloads its reference from the synchronized toggle when a reset ends, so a reset of one
-  domain never reads as a finished block.
+  synchronizer, read in STATUS bit 0.
 
 Size and lane count
 -------------------

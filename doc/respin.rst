@@ -32,9 +32,10 @@ STATUS bit 9 becomes a flag in the APB register file:
    no_convergence_flag <= prst ? 1'b0 :
                           no_convergence_set | (no_convergence_flag & ~(status_write & pwdata[9]));
 
-``done_event`` is the existing pclk-side edge of the block-done toggle, which is masked while
-either domain is in reset and reloads its reference when a reset ends. So a reset of either
-domain never sets the flag, the APB reset clears it like the other STATUS bits, and a set wins
+``done_event`` is the existing pclk-side edge of the block-done toggle. A core reset never
+moves the toggle, and the APB reset clears the toggle, the pclk synchronizer and the reference
+together. So a reset of either domain never sets the flag, a block whose status beat was taken
+before a core reset sets it, the APB reset clears it like the other STATUS bits, and a set wins
 over a write of one in the same cycle. ``done_at_cap`` and ``done_converged`` are the held
 result bits of the block-done crossing, sampled only on that edge, as the NOCONV counter
 already does.
@@ -47,7 +48,6 @@ signal                taken from
 ====================  ====================================================================================
 block-done toggle     QN of the last stage of ``u_apb.u_done_sync``
 done reference        QN of ``u_apb.done_reference``
-core in reset         QN of the last stage of ``u_apb.u_core_reset_sync``
 at cap, converged     QN of ``u_apb.u_done_event.done_at_cap`` and of ``done_converged``
 APB reset             D of ``u_apb.prst_prev``, which is loaded with the reset
 ``pwdata[9]``         the net after the port's input buffer
@@ -60,7 +60,7 @@ net                 cell   function
 ==================  =====  ==============================================================
 toggle both low     NOR2   toggle QN NOR reference QN
 toggle differs      AOI21  toggle XOR reference
-done event (low)    NAND2  NOT core in reset AND toggle differs
+done event (low)    INVx2  NOT toggle differs
 at cap              INVx2  from the QN of done_at_cap
 set (low)           NAND2  at cap AND NOT converged
 set                 NOR2   done event AND at cap AND NOT converged
@@ -125,7 +125,7 @@ The ECO script
   point (DRT-1231) far from the ECO. The held route drops the guides of held nets, so those
   of held nets near a touched net are kept and put back after it: a released net needs them,
   since the incremental global route gives none to a net that has none. Markers that name one
-  net alone are logged and left to the DRC deck. ``make b1-eco`` stops after six passes that
+  net alone are logged and left to the DRC deck. ``make b1-eco`` stops after twelve passes that
   are not clean.
 - The flow runs no metal fill (``USE_FILL`` is 0), and the script's fill step follows the same
   setting. The fill step (``eco/b1_fill.tcl``) runs on the database of the last clean pass. The result

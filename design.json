@@ -49,8 +49,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=apb",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core,reset_core_spacing",
+      "+test=reset_apb,reset_apb_pulse",
       "+test=reset_edge"
     ]
   },

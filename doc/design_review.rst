@@ -213,7 +213,8 @@ section and the plan's Crossings section, which now states the mended behaviour.
      - The edge detector is masked by the APB reset alone. A core reset never moves the toggle,
        because a status beat needs ``out_valid``, which the core reset clears. B1's
        no-convergence flag takes the same event, in its RTL patch and in its ECO gates.
-     - Bench run ``reset_core_spacing`` in A0 and B1 (B1 also checks STATUS bit 9).
+     - Bench test ``reset_core_spacing``, run after ``reset_core`` in A0 and B1 (B1 also checks
+       STATUS bit 9).
    * - F3
      - An APB reset pulse that held no pclk edge (124 of 288 pulses), or one edge with
        ``presetn`` falling less than one clk period before it (9 of 288), read as a finished
@@ -225,7 +226,7 @@ section and the plan's Crossings section, which now states the mended behaviour.
        the reference, so after the two pclk edges of any APB reset the toggle, the synchronizer
        and the reference are all zero. A block whose status beat is taken just after the reset
        ends is still counted, which a longer mask of the detector would lose.
-     - Bench run ``reset_apb_pulse`` in A0 and B1.
+     - Bench test ``reset_apb_pulse``, run after ``reset_apb`` in A0 and B1.
    * - F4
      - In the first clk cycle after every core reset, the core's configuration copy loaded the
        pclk CONFIG flops without a qualifier, and ``cfg_job_enable`` reached the ``job_ready``
@@ -236,5 +237,5 @@ section and the plan's Crossings section, which now states the mended behaviour.
      - The copy is reset with the APB side, through the APB reset synchronizer in clk, to the
        CONFIG reset values, is kept over a core reset and loads only when the synchronized
        toggle differs from its reference. ``job_ready`` keeps its timing after a core reset.
-     - Sign-off's crossing check with the written reason; bench runs ``reset_core``,
+     - Sign-off's crossing check with the written reason; bench tests ``reset_core``,
        ``reset_apb`` and ``reset_edge``.

@@ -48,8 +48,8 @@
       "+revision=B1 +test=r1",
       "+revision=B1 +test=backpressure +seed=1",
       "+revision=B1 +test=apb",
-      "+revision=B1 +test=reset_core",
-      "+revision=B1 +test=reset_apb",
+      "+revision=B1 +test=reset_core,reset_core_spacing",
+      "+revision=B1 +test=reset_apb,reset_apb_pulse",
       "+revision=B1 +test=reset_edge",
       "+revision=B1 +test=sticky"
     ]

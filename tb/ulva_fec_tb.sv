@@ -19,6 +19,11 @@ module ulva_fec_tb;
   localparam int AFTER_GAP  = 1;        // the only beat of its space
   localparam int AFTER_ANY  = 2;
 
+  // RESET SWEEPS
+  localparam int SPACING_STEPS = 49;    // core reset 0.4 to 10 ns after a status beat, in 0.2 ns steps
+  localparam int PHASE_STEPS   = 11;    // job starts across one pclk cycle
+  localparam int MISS_LINES    = 16;    // misses of a sweep printed before its summary
+
   // CASES
   localparam string CASE_DIR           = "tests/cases";
   localparam string CASE_WORKLOAD      = "workload";
@@ -145,6 +150,7 @@ module ulva_fec_tb;
   int job_stop_at;
   int llr_stop_at;
   int out_stop_at;
+  int status_stop_at;                   // status beats of this queued job and later ones are held
   int job_gap_percent;
   int llr_gap_percent;
   int out_stall_percent;
@@ -188,6 +194,10 @@ module ulva_fec_tb;
 
   int apb_up_edges;
   bit background_done;
+
+  // SWEEP MISSES
+  int    sweep_misses;
+  string sweep_first_miss;
 
   // FAILURE
   task automatic fail(input string reason);
@@ -638,10 +648,33 @@ module ulva_fec_tb;
         out_beat = 0;
       end
     end
-    out_ready <= out_pointer < out_stop_at && !chance(out_stall_percent);
+    out_ready <= out_pointer < out_stop_at && !status_held() && !chance(out_stall_percent);
+  end
+
+  function automatic bit status_held();
+    return out_pointer >= status_stop_at && out_pointer < send_total
+           && out_beat == out_beats[send_job[out_pointer]] - 1;
+  endfunction
+
+  // EDGE TIMES
+  real clk_rise_time;
+  real pclk_rise_time;
+  int  pclk_edges;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+    pclk_edges++;
   end
 
   // APB MONITOR
+  // A pulse on presetn between two pclk edges resets the APB side too, so the count restarts
+  // at every falling edge of presetn.
+  always @(negedge presetn)
+    apb_up_edges = 0;
+
   always @(posedge pclk) begin : apb_monitor
     if (!presetn) begin
       apb_up_edges = 0;
@@ -820,12 +853,11 @@ module ulva_fec_tb;
     job_stop_at = NEVER;
     llr_stop_at = NEVER;
     out_stop_at = NEVER;
+    status_stop_at = NEVER;
   endtask
 
   // RESETS
-  task automatic core_reset_assert(input real phase);
-    @(posedge clk);
-    #(clk_period * phase);
+  task automatic core_reset_now();
     rst_n = 1'b0;
     #(0.02);
     if (in_ready || job_ready || out_valid)
@@ -833,12 +865,22 @@ module ulva_fec_tb;
                      in_ready, job_ready, out_valid));
   endtask
 
-  // job_ready must be low after the first three clk edges that follow the end of a core
-  // reset, and high after the fourth.
+  task automatic core_reset_assert(input real phase);
+    @(posedge clk);
+    #(clk_period * phase);
+    core_reset_now();
+  endtask
+
   task automatic core_reset_release(input real phase);
     @(posedge clk);
     #(clk_period * phase);
     rst_n = 1'b1;
+    check_job_ready_rise();
+  endtask
+
+  // job_ready must be low after the first three clk edges that follow the end of a core
+  // reset, and high after the fourth.
+  task automatic check_job_ready_rise();
     for (int edge_number = 1; edge_number <= JOB_READY_EDGE; edge_number++) begin
       @(posedge clk);
       #(clk_period * 0.25);
@@ -865,6 +907,10 @@ module ulva_fec_tb;
     @(posedge pclk);
     #(pclk_period * phase);
     presetn = 1'b1;
+    clear_tallies();
+  endtask
+
+  task automatic clear_tallies();
     tally_blocks = 0;
     tally_noconv = 0;
     tally_errors = 0;
@@ -1351,6 +1397,307 @@ module ulva_fec_tb;
     check_counters("after the APB reset");
   endtask
 
+  // RESET SPACING AND APB PULSES
+  task automatic clear_flags();
+    apb_write(STATUS_ADDRESS, 32'h0000_0300);
+    tally_done = 1'b0;
+    tally_no_convergence = 1'b0;
+  endtask
+
+  task automatic wait_status_shown(input int position, input int limit);
+    for (int i = 0; !(out_valid && out_last && out_pointer == position); i++) begin
+      @(negedge clk);
+      if (i > limit)
+        fail($sformatf("status beat of queued job %0d not at the port within %0d cycles", position, limit));
+    end
+  endtask
+
+  // Lets the held status beat of queued job POSITION go, so that it is taken at the second clk
+  // edge from now, and returns the time of that edge.
+  task automatic take_status(input int position, output real taken_time);
+    int cycle;
+    @(negedge clk);
+    cycle = cycle_count + 2;
+    status_stop_at = NEVER;
+    @(posedge clk);
+    @(posedge clk);
+    taken_time = $realtime;
+    #(0.01);
+    if (status_cycle[position] != cycle)
+      fail($sformatf("status beat of queued job %0d taken at edge %0d, expected %0d", position, status_cycle[position], cycle));
+  endtask
+
+  // rst_n falls SPACING ns after the status beat and is held for HOLD clk edges, 0 meaning less
+  // than one cycle. The release is kept off the clk edges, where job_ready is checked.
+  task automatic core_reset_after(input real taken_time, input real spacing, input int hold, output real held);
+    real fall_time;
+    real into_cycle;
+    #(taken_time + spacing - $realtime);
+    fall_time = $realtime;
+    into_cycle = (fall_time - clk_rise_time) / clk_period;
+    core_reset_now();
+    if (hold == 0)
+      #((into_cycle < 0.6 ? 0.85 - into_cycle : 1.4 - into_cycle) * clk_period - 0.02);
+    else begin
+      repeat (hold) @(posedge clk);
+      #(clk_period * 0.5);
+    end
+    rst_n = 1'b1;
+    held = $realtime - fall_time;
+    check_job_ready_rise();
+  endtask
+
+  task automatic record_miss(input string test, input string where);
+    if (sweep_misses == 0)
+      sweep_first_miss = where;
+    sweep_misses++;
+    if (sweep_misses <= MISS_LINES)
+      $display("%s miss: %s", test, where);
+  endtask
+
+  // Each block's status beat is held at the port and let go at a chosen edge, and a core reset
+  // follows it. A miss is counted and the sweep goes on, so that its summary shows where done
+  // events are lost.
+  task automatic test_reset_core_spacing();
+    int illegal_index;
+    int short_index;
+    int capped_index;
+    int kinds [3];
+    int holds [8];
+    int number;
+    int position;
+    int id;
+    int lost;
+    int capped_blocks;
+    int flag_missed;
+    real spacing;
+    real taken_time;
+    real phase;
+    real held;
+    logic [31:0] blocks;
+    logic [31:0] status;
+    logic [31:0] expected;
+
+    load_case("rotation_z60", capped_index);
+    load_case("lifting_z2", short_index);
+    load_case(CASE_ILLEGAL, illegal_index);
+    kinds[0] = pick_outcome(capped_index, 0, 1);
+    kinds[1] = pick_outcome(short_index, 1, 0);
+    kinds[2] = pick_illegal(illegal_index);
+    if (kinds[0] < 0 || kinds[1] < 0 || kinds[2] < 0)
+      fail("a case lacks a block of the outcome that this run needs");
+    holds = '{19, 0, 1, 2, 3, 5, 8, 13};
+
+    // The sweep brings its own watchdog budget, because a run may hold other tests before it.
+    cycle_limit += 300000;
+    clear_flags();
+    apb_expect(BLOCKS_ADDRESS, tally_blocks, "BLOCKS before the spacing sweep");
+    sweep_misses = 0;
+    number = 0;
+    lost = 0;
+    capped_blocks = 0;
+    flag_missed = 0;
+
+    for (int step = 0; step < SPACING_STEPS; step++) begin
+      spacing = 0.4 + 0.2 * step;
+      for (int slot = 0; slot < PHASE_STEPS; slot++) begin
+        id = kinds[number % 3];
+        clear_flags();
+
+        // block held at its status beat
+        position = send_total;
+        status_stop_at = position;
+        queue_job(id);
+        wait_status_shown(position, 20000);
+
+        // status beat taken, then the core reset
+        @(posedge pclk);
+        #(pclk_period * slot / PHASE_STEPS);
+        take_status(position, taken_time);
+        phase = taken_time - pclk_rise_time;
+        core_reset_after(taken_time, spacing, holds[number % 8], held);
+
+        repeat (10) @(posedge pclk);
+        apb_read(BLOCKS_ADDRESS, blocks);
+        apb_read(STATUS_ADDRESS, status);
+        expected = expected_status();
+        if (expected[9])
+          capped_blocks++;
+        if (blocks !== tally_blocks || status !== expected) begin
+          if (blocks !== tally_blocks)
+            lost++;
+          if (expected[9] && !status[9])
+            flag_missed++;
+          record_miss("reset_core_spacing",
+                      $sformatf("spacing %0.1f ns, pclk phase %0.2f ns, core reset held %0.2f ns (%0.1f clk cycles), %s: BLOCKS %0d, expected %0d; STATUS %h, expected %h",
+                                spacing, phase, held, held / clk_period, job_label(id), blocks, tally_blocks, status, expected));
+          tally_blocks = int'(blocks);
+        end
+        number++;
+      end
+    end
+
+    $display("reset_core_spacing: %0d blocks, core reset 0.4 to %0.1f ns after the status beat, %0d job starts across a pclk cycle, %0d misses",
+             number, 0.4 + 0.2 * (SPACING_STEPS - 1), PHASE_STEPS, sweep_misses);
+    if (sweep_misses > 0)
+      fail($sformatf("%0d of %0d blocks miscounted after a core reset that follows the status beat, %0d of them lost%s; first at %s",
+                     sweep_misses, number, lost,
+                     revision_b1 ? $sformatf(", STATUS bit 9 not set after %0d of %0d blocks that stopped at their cap unconverged",
+                                             flag_missed, capped_blocks) : "",
+                     sweep_first_miss));
+    check_counters("after the spacing sweep");
+  endtask
+
+  // Runs JOB when the blocks finished since the last APB reset are even, then lets the core side
+  // go idle.
+  task automatic arm_odd_count(input int job);
+    if (tally_blocks % 2 == 0) begin
+      queue_job(job);
+      wait_idle(20000);
+    end
+    if (tally_blocks % 2 == 0)
+      fail("an even number of finished blocks cannot show a false block-done");
+    repeat (200) @(posedge clk);
+  endtask
+
+  // APB reset pulse of WIDTH ns from START ns after a pclk edge, holding EDGES rising pclk edges,
+  // after an odd number of blocks. The registers must read as after a reset twelve pclk cycles
+  // later.
+  task automatic apb_pulse_case(input real start, input real width, input int edges, input int arm_job);
+    int edges_before;
+    real into_cycle;
+    logic [31:0] blocks;
+    logic [31:0] status;
+    logic [31:0] noconv;
+    logic [31:0] errors;
+
+    arm_odd_count(arm_job);
+
+    // pulse
+    @(posedge pclk);
+    #(start);
+    edges_before = pclk_edges;
+    into_cycle = ($realtime - clk_rise_time) / clk_period;
+    apb_reset_now();
+    #(width - 0.02);
+    presetn = 1'b1;
+    clear_tallies();
+    if (pclk_edges - edges_before != edges)
+      fail($sformatf("APB reset pulse of %0.2f ns holds %0d rising pclk edges, expected %0d",
+                     width, pclk_edges - edges_before, edges));
+
+    repeat (12) @(posedge pclk);
+    apb_read(BLOCKS_ADDRESS, blocks);
+    apb_read(STATUS_ADDRESS, status);
+    apb_read(NOCONV_ADDRESS, noconv);
+    apb_read(ERRORS_ADDRESS, errors);
+    if (blocks !== 0 || status !== 0 || noconv !== 0 || errors !== 0)
+      record_miss("reset_apb_pulse",
+                  $sformatf("presetn low %0.2f ns from %0.2f ns after a pclk edge (%0d rising edges inside, clk phase %0.2f at the fall), after %s: BLOCKS %0d, STATUS %h, NOCONV %0d, ERRORS %0d",
+                            width, start, edges, into_cycle, job_label(arm_job), blocks, status, noconv, errors));
+  endtask
+
+  // The core side's done toggle is 1 before every pulse, and the pulse clears it. Every fifth
+  // pulse follows a block that stopped at its cap unconverged, so that NOCONV and STATUS bit 9
+  // are set before it.
+  task automatic test_reset_apb_pulse();
+    int illegal_index;
+    int capped_index;
+    int illegal_job;
+    int capped_job;
+    int pulses;
+    int lost;
+    int position;
+    real widths [6];
+    real leads [5];
+    real afters [4];
+    real longs [3];
+    real short_widths [3];
+    real start;
+    real rise_time;
+    real taken_time;
+    logic [31:0] blocks;
+
+    load_case(CASE_ILLEGAL, illegal_index);
+    load_case("rotation_z60", capped_index);
+    illegal_job = pick_illegal(illegal_index);
+    capped_job = pick_outcome(capped_index, 0, 1);
+    if (illegal_job < 0 || capped_job < 0)
+      fail("a case lacks a block of the outcome that this run needs");
+    widths = '{0.1, 0.3, 0.7, 1.2, 2.0, 3.0};
+    leads = '{0.05, 0.25, 0.45, 0.65, 0.85};
+    afters = '{0.1, 1.5, 4.0, 9.0};
+    longs = '{12.0, 25.0, 47.0};
+    short_widths = '{0.1, 0.7, 2.0};
+
+    // The counts start from an APB reset.
+    cycle_limit += 200000;
+    apb_reset_assert(0.5);
+    repeat (2) @(posedge pclk);
+    apb_reset_release(0.5);
+    sweep_misses = 0;
+    pulses = 0;
+
+    // no rising pclk edge inside
+    foreach (widths[w])
+      for (int i = 0; 0.2 + 0.31 * i + widths[w] < 9.8; i++) begin
+        apb_pulse_case(0.2 + 0.31 * i, widths[w], 0, pulses % 5 == 4 ? capped_job : illegal_job);
+        pulses++;
+      end
+
+    // one rising pclk edge inside, with presetn falling less than a clk period before it
+    foreach (leads[l])
+      foreach (afters[a]) begin
+        apb_pulse_case(pclk_period - leads[l], leads[l] + afters[a], 1, pulses % 5 == 4 ? capped_job : illegal_job);
+        pulses++;
+      end
+
+    // longer pulses
+    foreach (longs[l])
+      for (int i = 0; i < 3; i++) begin
+        start = 0.7 + 3.1 * i;
+        apb_pulse_case(start, longs[l], int'($floor((start + longs[l]) / pclk_period)),
+                       pulses % 5 == 4 ? capped_job : illegal_job);
+        pulses++;
+      end
+
+    // A status beat taken at the third to sixth clk edge after presetn rises, the first ones at
+    // which the core side is out of the APB reset, must be counted.
+    lost = 0;
+    foreach (short_widths[w])
+      for (int edge_number = 3; edge_number <= 6; edge_number++) begin
+        arm_odd_count(illegal_job);
+        position = send_total;
+        status_stop_at = position;
+        queue_job(illegal_job);
+        wait_status_shown(position, 2000);
+        @(posedge pclk);
+        #(2.0);
+        apb_reset_now();
+        #(short_widths[w] - 0.02);
+        presetn = 1'b1;
+        rise_time = $realtime;
+        clear_tallies();
+        repeat (edge_number - 2) @(posedge clk);
+        take_status(position, taken_time);
+        repeat (12) @(posedge pclk);
+        apb_read(BLOCKS_ADDRESS, blocks);
+        if (blocks !== 1) begin
+          lost++;
+          record_miss("reset_apb_pulse",
+                      $sformatf("status beat taken %0.2f ns after a pulse of %0.2f ns, at clk edge %0d after presetn rose: BLOCKS %0d, expected 1",
+                                taken_time - rise_time, short_widths[w], edge_number, blocks));
+        end
+        pulses++;
+      end
+
+    $display("reset_apb_pulse: %0d APB reset pulses, %0d misses", pulses, sweep_misses);
+    if (sweep_misses > 0)
+      fail($sformatf("%0d of %0d APB reset pulses gave wrong registers twelve pclk cycles later, %0d of them by losing the block finished after the pulse; first: %s",
+                     sweep_misses, pulses, lost, sweep_first_miss));
+    check_counters("after the last pulse");
+  endtask
+
   // BLOCK ENDS
   task automatic wait_descriptors(input int position, input bit required);
     for (int i = 0; job_pointer < position; i++) begin
@@ -1667,6 +2014,7 @@ module ulva_fec_tb;
 
   initial begin : scenario
     int seed;
+    int first;
     string revision;
 
     checking = 0;
@@ -1755,23 +2103,13 @@ module ulva_fec_tb;
     rst_n = 1'b1;
     wait_job_ready(200);
 
-    case (test_name)
-      "workload":     test_workload();
-      "lifting":      run_cases("lifting_z120", "lifting_z96", "lifting_z80", "lifting_z36", "lifting_z8",
-                                "lifting_z2", "rotation_z60");
-      "polar":        test_polar();
-      "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_edge":   test_reset_edge();
-      "apb":          test_apb();
-      "illegal":      run_cases("illegal", "length");
-      "r1":           test_r1();
-      "saturation":   run_cases("sat_plus31", "sat_minus31", "sat_minus32", "sat_degree23");
-      "ready":        test_ready();
-      "sticky":       test_sticky();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas, which run in turn.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
 
     if (out_pointer != send_total)
       fail("run ended with outputs outstanding");
@@ -1779,5 +2117,27 @@ module ulva_fec_tb;
     $display("BENCH PASS");
     $finish;
   end
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":           test_workload();
+      "lifting":            run_cases("lifting_z120", "lifting_z96", "lifting_z80", "lifting_z36", "lifting_z8",
+                                      "lifting_z2", "rotation_z60");
+      "polar":              test_polar();
+      "backpressure":       test_backpressure();
+      "reset_core":         test_reset_core();
+      "reset_apb":          test_reset_apb();
+      "reset_edge":         test_reset_edge();
+      "apb":                test_apb();
+      "illegal":            run_cases("illegal", "length");
+      "r1":                 test_r1();
+      "saturation":         run_cases("sat_plus31", "sat_minus31", "sat_minus32", "sat_degree23");
+      "ready":              test_ready();
+      "sticky":             test_sticky();
+      "reset_core_spacing": test_reset_core_spacing();
+      "reset_apb_pulse":    test_reset_apb_pulse();
+      default:              fail({"unknown test ", name});
+    endcase
+  endtask
 
 endmodule

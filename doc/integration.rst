@@ -181,7 +181,8 @@ Either reset can be asserted alone:
   asserted. The APB registers keep their values. Afterwards the demodulator and the job source
   must start again with a descriptor and the first LLR beat of a block.
 - An APB reset clears the register file and its counters, and decoding goes on. ``pready`` is low
-  while it is asserted, and the first access after it takes one wait state.
+  while it is asserted and rises after the third rising edge of ``pclk`` after ``presetn``
+  rises, so an access begun before then waits for it.
 
 No port takes a transfer while the logic behind it is in reset. After ``rst_n`` rises,
 ``job_ready`` goes high after the fourth rising edge of ``clk`` (when the job enable is set), so

@@ -87,7 +87,8 @@ with any value. -32 is taken as -31. A positive LLR favours bit 0. For LDPC the 
 used columns 0 to 9+m in order, Zc values each, the punctured columns 0 and 1 included. The
 last beat carries ``in_last``.
 
-An illegal job takes no LLR beats.
+An illegal job takes no LLR beats, but otherwise passes through the descriptor queue, a channel
+buffer and the engine as a block does; a polar one's mask beats are taken once it has its buffer.
 
 The writer counts beats from the descriptor and realigns on ``in_last``:
 
@@ -124,6 +125,8 @@ bits     field
 31:27
 =======  ==============================================================
 
+For an illegal descriptor or a length error, bits 23:16 are 0.
+
 A block stops either converged or at its cap, so bits 22 and 23 are both set only when the last
 check at the cap passed. Jobs leave in the order their descriptors were taken.
 
@@ -133,7 +136,10 @@ LLR port timing
 ``in_ready`` is a registered output. It is high only when the writer holds the descriptor of the
 block that the next beat belongs to and a free channel buffer for it. There are two buffers:
 while one is decoded the other can be filled, and a buffer is free again once the engine has
-finished the block and its status beat is in the output register.
+finished the block and its status beat is in the output register. When its other conditions
+are met, ``in_ready`` rises at most 6 cycles after the edge that takes the block's descriptor,
+4 cycles after the edge that takes its last mask beat, and 3 cycles after the edge that frees
+its buffer by loading the previous block's status beat into the output register.
 
 The writer looks at the beats it can still take without a buffer being freed (the rest of the
 block it is filling, and the whole of the next queued block when the other buffer is free). A
@@ -159,7 +165,8 @@ low for two cycles running.
 
 Between blocks ``in_ready`` may fall for other reasons (no descriptor yet, a polar mask not yet
 written), never inside a block. A queued polar block adds to the space only once its mask is
-written, and its mask is taken only after the block before it has taken its last beat, so two
+written, and its mask is taken only after the block before it has taken its last beat (for a
+block that is too long, the beat with ``in_last`` that ends its drop), so two
 polar blocks in a row each have a space of their own.
 
 A length error (``in_last`` before or after the counted end) cannot be foreseen, so in B1 the
@@ -171,10 +178,12 @@ Job port timing
 ---------------
 
 The descriptor queue holds two jobs that the writer has not finished. ``job_ready`` is high when
-the queue has room, the core is out of reset, its configuration copy is loaded and the register
-file's job enable is set. A polar job's mask beats are taken only once its block has a channel
-buffer, and never at an edge where an LLR beat is written, so the job port may stall between
-mask beats.
+the queue has room, the core has been out of reset for a cycle and the core's copy of the job
+enable is set. When the queue is full, ``job_ready`` rises at the edge at which the oldest job
+leaves it, which for a legal job is the edge after the one that takes its ``in_last`` beat. A
+polar job's mask beats are taken once its block has a channel buffer, so they never meet an
+LLR write, and ``job_ready`` then stays high until all 16 are taken. Until then the job port
+waits, however much room the queue has.
 
 Output port timing
 ------------------
@@ -203,18 +212,20 @@ Resets
   ends can take a transfer if its ready is then high.
 - After ``rst_n`` rises, ``job_ready`` is low after each of the first three rising edges of
   ``clk`` and high after the fourth (when the job enable is set), so the fifth edge is the first
-  that can take a descriptor: two edges for the reset synchronizer, one for the configuration
-  copy and one for the ``job_ready`` register. A release close to a clock edge may add one
+  that can take a descriptor: two edges for the reset synchronizer, one in which the job port
+  stays closed after the reset, and one for the ``job_ready`` register. A release close to a clock edge may add one
   cycle in silicon.
 
 Registers
 ---------
 
-All registers are 32 bits at word addresses. ``pready`` is a register that is low during an APB
-reset and rises one ``pclk`` cycle after the reset ends, so the first access after an APB reset
-takes one wait state and every later access none. A read of an unmapped
-address returns 0 with ``pslverr`` high, and a write to it is dropped with ``pslverr`` high.
-Writes to read-only bits are dropped.
+All registers are 32 bits at word addresses. An address with ``paddr[1:0]`` not 0 is unmapped.
+``pready`` is a register that is low during an APB reset. It rises after the third rising edge
+of ``pclk`` after ``presetn`` rises (two for the reset synchronizer and one for the register),
+so an access begun before then waits for it, and every later access takes no wait state. A
+read of an unmapped address returns 0 with ``pslverr`` high, and a write to it is dropped with
+``pslverr`` high. Writes to read-only bits are dropped. Bits that the table does not list read
+0, and writes to them are dropped.
 
 =======  =========  =======  =========================================================
 address  name       access   contents
@@ -253,5 +264,6 @@ Colliding requests
 - Both buffers full and the output stalled: ``in_ready`` stays low until a block unloads.
 - A core reset during an APB access: the access completes normally; STATUS bit 0 reads 1 once
   the reset level has crossed.
-- An APB reset during a block: the block completes; its done event is counted if it arrives
-  after the APB reset has ended and its edge detector has reloaded, and is lost otherwise.
+- An APB reset during a block: the block completes. Its done event is counted if its status
+  beat is taken after the core side of the APB reset has ended (the second rising edge of
+  ``clk`` after ``presetn`` rises), and is lost otherwise.

@@ -48,7 +48,7 @@
       "+test=r1",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=apb",
+      "+test=apb,config_crossing",
       "+test=reset_core,reset_core_spacing",
       "+test=reset_apb,reset_apb_pulse",
       "+test=reset_edge"

@@ -183,7 +183,9 @@ enable is set. When the queue is full, ``job_ready`` rises at the edge at which 
 leaves it, which for a legal job is the edge after the one that takes its ``in_last`` beat. A
 polar job's mask beats are taken once its block has a channel buffer, so they never meet an
 LLR write, and ``job_ready`` then stays high until all 16 are taken. Until then the job port
-waits, however much room the queue has.
+waits, however much room the queue has. A CONFIG write reaches the core through a two-flop
+synchronizer, so ``job_ready`` follows a new job enable after the fourth rising edge of ``clk``
+after the ``pclk`` edge that completes the write (the fifth when the two edges nearly meet).
 
 Output port timing
 ------------------

@@ -47,7 +47,7 @@
       "+revision=B1 +test=illegal",
       "+revision=B1 +test=r1",
       "+revision=B1 +test=backpressure +seed=1",
-      "+revision=B1 +test=apb",
+      "+revision=B1 +test=apb,config_crossing",
       "+revision=B1 +test=reset_core,reset_core_spacing",
       "+revision=B1 +test=reset_apb,reset_apb_pulse",
       "+revision=B1 +test=reset_edge",

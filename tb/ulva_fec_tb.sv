@@ -11,8 +11,11 @@ module ulva_fec_tb;
   localparam int TRACE_DEPTH = 8192;    // clk edges of in_valid and in_ready kept for the block-end checks
 
   // PORT TIMING
-  localparam int JOB_READY_EDGE = 4;    // clk edges from the end of a core reset to job_ready high
-  localparam int OUTPUT_HOLD    = 100;  // cycles that a held block waits at the output port
+  localparam int JOB_READY_EDGE     = 4;    // clk edges from the end of a core reset to job_ready high
+  localparam int OUTPUT_HOLD        = 100;  // cycles that a held block waits at the output port
+  localparam int CONFIG_HOLD_EDGES  = 3;    // two synchronizer edges and the copy load, so job_ready holds
+  localparam int CONFIG_SETTLE_EDGE = 5;    // the job_ready register, plus one for a toggle near a clk edge
+  localparam int CONFIG_WATCH_EDGES = 8;    // clk edges checked after a CONFIG write
 
   // LAST BEAT OF A SPACE
   localparam int AFTER_BEAT = 0;        // taken at the edge after the beat before it
@@ -1192,6 +1195,69 @@ module ulva_fec_tb;
     check_no_convergence_bit("after blocks that stopped at their cap without converging");
   endtask
 
+  // CONFIG CROSSING
+  // job_ready after the clk edges that follow the pclk edge at WRITTEN that completed a CONFIG
+  // write, with the core idle. It must keep level FROM after the first CONFIG_HOLD_EDGES and
+  // change to TO once, by CONFIG_SETTLE_EDGE.
+  task automatic check_config_arrival(input real written, input bit from, input bit to, input string what);
+    int edge_number;
+    int moved_at;
+
+    edge_number = 0;
+    moved_at = 0;
+    while (edge_number < CONFIG_WATCH_EDGES) begin
+      @(posedge clk);
+
+      // A clk edge at the time of the write samples the toggle before it flips, so it is not counted.
+      if ($realtime == written)
+        continue;
+
+      edge_number++;
+      #(clk_period * 0.25);
+      if (moved_at == 0 && job_ready !== from)
+        moved_at = edge_number;
+      if (moved_at != 0 && job_ready !== to)
+        fail($sformatf("%s: job_ready is %b after clk edge %0d from the write, expected %b",
+                       what, job_ready, edge_number, to));
+    end
+
+    if (from != to && moved_at == 0)
+      fail($sformatf("%s: job_ready still %b after clk edge %0d from the write, expected %b from edge %0d",
+                     what, from, CONFIG_WATCH_EDGES, to, CONFIG_SETTLE_EDGE));
+    if (from != to && (moved_at <= CONFIG_HOLD_EDGES || moved_at > CONFIG_SETTLE_EDGE))
+      fail($sformatf("%s: job_ready became %b after clk edge %0d from the write, expected after edge %0d to %0d",
+                     what, to, moved_at, CONFIG_HOLD_EDGES + 1, CONFIG_SETTLE_EDGE));
+  endtask
+
+  // The core copy of CONFIG is qualified by a toggle that every CONFIG write flips, and the end
+  // of an APB reset flips it once. The first write after the reset therefore meets the toggle at
+  // 1, and the five writes below give each change of the job enable at both toggle levels.
+  task automatic test_config_crossing();
+    logic [31:0] values [5];
+    bit enabled;
+    real written;
+
+    values = '{32'h0000_3F02, 32'h0000_3F03, 32'h0000_0301, 32'h0000_0300, CONFIG_RESET};
+
+    // idle core after an APB reset
+    wait_idle(300000);
+    apb_reset_assert(0.5);
+    repeat (2) @(posedge pclk);
+    apb_reset_release(0.5);
+    wait_job_ready(100);
+    enabled = 1;
+
+    // job enable off and on at both toggle levels
+    foreach (values[i]) begin
+      apb_write(CONFIG_ADDRESS, values[i]);
+      written = $realtime;
+      check_config_arrival(written, enabled, values[i][0],
+                           $sformatf("CONFIG write %0d after an APB reset (%h)", i + 1, values[i]));
+      enabled = values[i][0];
+      apb_expect(CONFIG_ADDRESS, values[i], "CONFIG after a timed write");
+    end
+  endtask
+
   // Three blocks finish, the fourth is held at the output and the fifth is loading.
   task automatic start_traffic(input int index, output int base);
     base = send_total;
@@ -2129,6 +2195,7 @@ module ulva_fec_tb;
       "reset_apb":          test_reset_apb();
       "reset_edge":         test_reset_edge();
       "apb":                test_apb();
+      "config_crossing":    test_config_crossing();
       "illegal":            run_cases("illegal", "length");
       "r1":                 test_r1();
       "saturation":         run_cases("sat_plus31", "sat_minus31", "sat_minus32", "sat_degree23");

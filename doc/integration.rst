@@ -11,7 +11,9 @@ are routed on M2 to M7, and the supply pins are on M9.
 
 Revision A0 is the base tapeout with spare cells, and B1 is a metal-only change on the A0
 database. Neither revision is signed off yet. The latest views come from run base-11, the
-first ``make signoff`` of the whole project from a clean checkout (681c3c9). Most figures
+first ``make signoff`` of the whole project from a clean checkout (681c3c9). Its RTL is older
+than the mend of the block-done and configuration crossings (11eebbd), which changes only the
+APB register file and has not yet been through a whole run. Most figures
 below were measured on run base-10e, base-10 after its post-route timing ECO, and each names
 the run that gave it. Base-11 has the same RTL, floorplan, pins and clock tree settings. What the ports do is specified in the interface specification. This note
 repeats only what the top needs.

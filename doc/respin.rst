@@ -280,6 +280,10 @@ limit is now 12 passes. Fill, report and GDS followed as in ``make b1-eco``. The
 against base-11's A0 GDS is clean on 18 layers. B1's whole sign-off (``--record``) gave SIGNOFF FAIL with 28 checks passed: frozen, routing, DRC, LVS and slack pass, and electrical fails only on A0's slew pin (``_117357_/A``, 336.4 ps at SS). The record "Run base-11"
 in ``runs/`` gives the lines.
 
+Base-11's A0 has the RTL before the crossing mend, and its B1 ECO built the done event with a
+NAND2 on the core-in-reset synchronizer. The ECO now builds it with an INVx2 (table above) and
+has not yet run on a routed A0 of the mended RTL.
+
 Open items
 ----------
 

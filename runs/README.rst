@@ -273,3 +273,13 @@ committed state.
      - 0 (router)
      - 14,525
      - ``signoff_base11.rst``
+   * - base-12
+     - 11eebbd (crossing mend) from a clean checkout, ``make signoff``; stopped in the ECO route by the end of the session
+     - routed, ECO repair session
+     - +10.1 (in the ECO session; -69.6 routed before it)
+     - --
+     - met in the session (+5.0 at FF)
+     - 0
+     - 7,287 after the first route
+     - 14,451 (global route)
+     - ``flow_base12.rst``

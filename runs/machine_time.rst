@@ -209,3 +209,13 @@ The A0 sign-off, the rest of B1 and B1's sign-off were finished by hand from the
 worktree (times in ``signoff_base11.rst``). With the two faults fixed, the same parts run as
 the make runs them add up to about 5 h 50 min: 4 h 16 min to the views, then A0's sign-off
 (about an hour) beside B1's ECO, repair and sign-off (about 1 h 20 min), then B1's views.
+
+Run base-12, on a slower host
+-----------------------------
+
+Run base-12 (``flow_base12.rst``) started ``make signoff`` from a clean worktree of 11eebbd
+at the same thread counts. Every stage took 1.6 to 2.1 times as long as in base-11:
+synthesis to global route 1 h 55 min (1 h 11 min), the first detailed route 2 h 1 min at
+34.5 GB (57 min), the ECO repair session 18 min (11 min). At that pace the whole make takes
+about 10 hours, so the 6-hour aim is not met on this host, and the run was stopped in the ECO
+route at the end of the session.

@@ -48,12 +48,18 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (the one slew pin) | record of 681c3c9 |
 | whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's slew pin; frozen, routing, DRC, LVS and slack pass | record of 681c3c9 |
 | B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | flow to views 4 h 16 min; the whole make with its two faults fixed estimated at about 5 h 50 min, not yet run so (`runs/machine_time.rst`) | base-11 |
+| make signoff within 6 hours | 6 h | **not met on the host of base-12**: every stage 1.6 to 2.1 times as long as in base-11 (flow to views 4 h 16 min there), about 10 hours for the whole make (`runs/machine_time.rst`) | base-11, base-12 |
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not named. The release bars
 (`make release`) were not run, since the whole sign-off failed.
+
+The figures above are of run base-11, whose RTL is older than the crossing mend of 11eebbd
+(section RTL freeze). The mended RTL passes the bench, coverage, mutants and the RTL
+equivalence check, and sign-off's crossing check on its synthesized netlist, but no whole run
+of it has finished yet, so its layout, B1 and both sign-offs are still to be made
+(`runs/flow_base12.rst`).
 
 - Closed: specification, interface specification and review table; reference model and
   generated cases; RTL at 32 lanes, frozen; testbench, coverage and mutants; constraints by
@@ -105,6 +111,15 @@ changed file on its own as before. On this RTL, `signoff --only lock,design,benc
 unchanged figures (52,523 bench cycles, 1,610 LDPC and 616 polar iteration cycles), coverage
 reaches 99.2% of lines and 98.3% of branches, and mutants are caught 29 of 30 and 18 of 20.
 Run base-9 took this RTL through the flow to GDS (`runs/route_base9.rst`): the path that called for the change is gone, and the worst setup path now ends on a channel port register's D pin.
+
+The third change, at 11eebbd, mends three faults of the block-done and configuration
+crossings (rows F2 to F4 of `doc/design_review.rst`). The block-done edge detector is no longer
+masked by a core reset, so a block whose status beat was taken just before one is counted. The
+APB reset empties the block-done synchronizer and clears its reference, so a short APB reset
+pulse no longer reads as a finished block. The core's configuration copy is reset with the APB
+side and loads only on the synchronized toggle, where it loaded the pclk flops unqualified
+after every core reset. B1's patch and ECO gates follow. `make check-equiv-rtl` judges the three
+mended files against 11eebbd and every other file against the freeze as before.
 
 ## Tools
 

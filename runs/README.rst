@@ -274,7 +274,7 @@ committed state.
      - 14,525
      - ``signoff_base11.rst``
    * - base-12
-     - 11eebbd (crossing mend) from a clean checkout, ``make signoff``; stopped in the ECO route by the end of the session
+     - 11eebbd (crossing mend) from a clean checkout, ``make signoff``; stopped in the ECO route, which could not end within the session
      - routed, ECO repair session
      - +10.1 (in the ECO session; -69.6 routed before it)
      - --

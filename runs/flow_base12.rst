@@ -6,8 +6,10 @@ crossing mend) with ``build/`` linked to an empty folder, started at 05:45, flow
 threads and detailed routing at 14. Commits after 11eebbd changed only the bench, the
 documents, the B1 file list and the own checks, none of them an input of the flow, and the
 worktree was moved to each of them while the flow ran, so that the sign-off step would judge
-the final bench. The run reached the post-route timing ECO's route of the whole block and was
-stopped there by the end of the working session, so it has no GDS, no sign-off and no B1.
+the final bench. The run reached the post-route timing ECO's route of the whole block, which
+was stopped after 16 minutes because it could not end within the working session, so it has
+no GDS, no sign-off and no B1. The databases up to the ECO session's output
+(``5_4_eco_placed.odb``) were kept outside the repository.
 
 Flow
 ----
@@ -23,7 +25,7 @@ clock tree and repair                           06:24 to 06:51   27 min        1
 global route and repair                         06:51 to 07:40   48 min        27 min 25 s
 first detailed route, 14 threads, 34.5 GB peak  07:40 to 09:41   2 h 1 min     57 min
 timing ECO repair session                       09:42 to 10:01   18 min        11 min
-ECO route of the whole block, 14 threads        10:01, stopped   --            1 h 34 min
+ECO route of the whole block, 14 threads        10:01 to 10:17   stopped       1 h 34 min
 ==============================================  ===============  ============  ============
 
 Every stage took 1.6 to 2.1 times as long as in base-11, the single-threaded ones (synthesis,

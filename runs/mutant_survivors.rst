@@ -1,8 +1,15 @@
 Mutant survivors
 ================
 
-The sign-off mutants check passes (29 of 30 drawn over all modules, 18 of 20 in control
-logic, draw of the base-10 run), with three survivors. We looked for a port-visible effect
+On the mended RTL (11eebbd) with the bench of 88450a4, the sign-off mutants check passes
+with 29 of 30 drawn over all modules and 19 of 20 in control logic (``signoff run --only
+lock,design,bench,mutants,coverage``, 4,872 s at ``-j 2``). Mutant 19 of that draw is mutant
+17 below, 102 is the same, and 97 is set aside by the command's rule. Its mutant 14,
+``u_apb.u_config_copy.reference`` stuck at 0, survived the bench before ``config_crossing``
+and is caught by it.
+
+The table below is of the draw of the base-10 run (29 of 30 and 18 of 20), with three
+survivors. We looked for a port-visible effect
 of each, by reading the RTL and by simulation, before writing a better test. None was
 found, so the testbench is unchanged and the three stay listed as survivors.
 

@@ -43,7 +43,7 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | sign-off ir |
 | power | -- | 111.6 mW | sign-off power |
 | cell area | -- | 14,525 um2 of standard cells, wire 1.18 m | sign-off figures |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items (survivors 17, 97 and 102, `runs/mutant_survivors.rst`) | sign-off |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items; on the mended RTL with the final bench, 29 of 30 and 19 of 20 caught, lines 99.2% and branches 98.3% (survivors 19 and 102, with 97 set aside, `runs/mutant_survivors.rst`) | sign-off; function run of 88450a4 |
 | own checks | every check passes | pass, 65 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
 | whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (the one slew pin) | record of 681c3c9 |
 | whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's slew pin; frozen, routing, DRC, LVS and slack pass | record of 681c3c9 |
@@ -82,7 +82,7 @@ of it has finished yet, so its layout, B1 and both sign-offs are still to be mad
   the tree's estimate misses by about 50 ps.
 - Open, flow: the B1 route repair moves corner spacing markers at the west pin edge from pass
   to pass rather than converge; it was clean at pass 8 on base-11 and at pass 2 on base-10g.
-- Known weak: mutants 17, 97 and 102 survive. Their changes were traced to internal state
+- Known weak: mutants 19 and 102 survive and 97 is set aside (17, 102 and 97 in the draw of base-10). Their changes were traced to internal state
   only, with equal port traces in every cycle, and the RTL shows why no port sees them
   (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`
   on a clean clone of 83c8634 with an empty HOME passed in 19.9 minutes, against the

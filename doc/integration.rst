@@ -10,13 +10,11 @@ test pins are on the west edge. The die is 311.04 x 194.40 um and holds ten SRAM
 are routed on M2 to M7, and the supply pins are on M9.
 
 Revision A0 is the base tapeout with spare cells, and B1 is a metal-only change on the A0
-database. Neither revision is signed off yet. The latest views come from run base-11, the
-first ``make signoff`` of the whole project from a clean checkout (681c3c9). Its RTL is older
-than the mend of the block-done and configuration crossings (11eebbd), which changes only the
-APB register file and has not yet been through a whole run. Most figures
-below were measured on run base-10e, base-10 after its post-route timing ECO, and each names
-the run that gave it. Base-11 has the same RTL, floorplan, pins and clock tree settings. What the ports do is specified in the interface specification. This note
-repeats only what the top needs.
+database. Neither revision is signed off yet. The latest views and most figures below come
+from run base-13, one ``make signoff`` from a clean checkout of 9fccc9b, whose RTL carries the
+mend of the block-done and configuration crossings. A figure from another run names it. What
+the ports do is specified in the interface specification. This note repeats only what the top
+needs.
 
 Pins
 ----
@@ -122,7 +120,7 @@ with ``pclk`` stopped the output port stalls at the second status beat.
 
 Each clock has a tree of BUFx12f buffers under a BUFx24 root. ``flow/clock_balance.tcl`` then
 pads early branches with BUFx4f chains and slows some buffers down to BUFx8, once after the tree
-is built and again after the SRAMs are hung. On base-10e, as on base-9, the four clock gates of the
+is built and again after the SRAMs are hung. On base-13, as on base-9, the four clock gates of the
 lane groups are sinks of the ``clk`` tree, and the spare flops are leaves of their clock's tree.
 Each SRAM clock pin hangs on a separate buffer, tapped from the tree where the SRAM is clocked
 about 80 ps ahead of the median register at SS. The block plan (section Clock trees) allows each
@@ -138,33 +136,33 @@ Insertion delay from the clock pin, late arrivals at SS:
      - ``pclk`` (ps)
      - run
    * - register clock pins, routed
-     - 469.5 to 553.2
-     - 286.2 to 327.2
-     - base-10e, clock report
+     - 402.3 to 483.1
+     - 280.4 to 325.4
+     - base-13, clock report
    * - SRAM clock pins, routed
-     - 412.7 to 463.2
+     - 345.6 to 373.9
      - no SRAMs
-     - base-10e, clock report
-   * - mean of the register clock pins, routed
-     - 456.6
-     - 281.5
-     - base-10e, sign-off
+     - base-13, clock report
+   * - mean of the port register clock pins, routed
+     - 398.3
+     - 271.1
+     - base-13, sign-off
    * - routed register skew
-     - 83.7
-     - 40.9
-     - base-10e, clock report
+     - 80.8
+     - 45.0
+     - base-13, clock report
 
 The clock report is that of the finished database, with each corner in its own session. The mean
 is sign-off's, taken midway between the early and the late arrival of each register.
 
-The clock trees are still being closed. On base-10e ``pclk`` meets the 50 ps skew budget and
-``clk`` misses it, and the latest ``clk`` register, at 553.2 ps, is over the 500 ps insertion
-budget. The ``clk`` port registers meet their own limit. At SS they lie within 11.4 ps of the
-mean against the 45.5 ps (5% of the period) that sign-off allows. The insertion will change with
+The clock trees are still being closed. On base-13 ``pclk`` meets the 50 ps skew budget and
+``clk`` misses it, while the latest ``clk`` register, at 483.1 ps, is within the 500 ps
+insertion budget. The ``clk`` port registers meet their own limit. At SS they lie within 19.2 ps
+of their mean against the 45.5 ps (5% of the period) that sign-off allows. The insertion will change with
 the next routed run, so the top should take it from the clock-tree-path arcs of the Liberty
 models delivered with each database rather than from this table. At the fast corner the register
-clock pins of base-10e are reached 296.9 to 378.4 ps after the ``clk`` pin (81.5 ps of skew) and
-184.7 to 214.0 ps after the ``pclk`` pin (29.3 ps).
+clock pins of base-13 are reached 255.5 to 327.3 ps after the ``clk`` pin (71.8 ps of skew) and
+180.5 to 211.8 ps after the ``pclk`` pin (31.3 ps).
 
 Resets
 ------
@@ -198,9 +196,10 @@ A port budget is the share of the clock period that belongs to the logic outside
 an input it is the time from the outside register's clock edge to the pin, and for an output it
 is the time the outside needs from the pin to its capturing edge. The minimum is 0 ps throughout.
 The budgets count from the mean clock arrival of the block's registers, not from the clock pin.
-On base-10e sign-off puts this mean 456.6 ps after the ``clk`` pin at SS, midway between early and
-late arrival. The post-route timing ECO session on base-10 measured the mean late arrival at SS as
-489.8 ps and found none of the 356 port registers far enough from it to move. The budgets hold at
+On base-13 sign-off puts the mean of the port registers 398.3 ps after the ``clk`` pin at SS,
+midway between early and late arrival. The post-route timing ECO session on base-13 measured the
+mean late arrival at SS as 426.9 ps and found none of the 357 port registers far enough from it
+to move. The budgets hold at
 the top only when the top clocks the block's ``clk`` pin early enough for its port registers and
 their partners outside to see the same edge.
 
@@ -314,8 +313,8 @@ enter both models through their typical view.
 - Each model reads the SPEF extracted in its session. The kit has one set of extraction rules,
   so the SPEF files of the two corners differ only in their names. The script gives the cuts the
   platform's resistances, because the technology LEF gives them none.
-- In the base-10e models the clock-to-output of ``in_ready`` is 824.3 ps at the slow corner and
-  511.5 ps at the fast corner (rising output, smallest load of the table), counted from the
+- In the base-13 models the clock-to-output of ``in_ready`` is 711.2 ps at the slow corner and
+  430.2 ps at the fast corner (rising output, smallest load of the table), counted from the
   ``clk`` pin.
 - Sign-off does not compare the models with the layout.
 
@@ -352,9 +351,9 @@ per 256x64 macro on top of the standard cells' power from the workload run.
 =================  =============  ========================
 figure             value          run
 =================  =============  ========================
-static drop, VDD   1.70%          base-10e, sign-off
-static drop, VSS   1.79%          base-10e, sign-off
-total power        111.6 mW       base-10e, sign-off
+static drop, VDD   1.69%          base-13, sign-off
+static drop, VSS   1.78%          base-13, sign-off
+total power        111.7 mW       base-13, sign-off
 =================  =============  ========================
 
 Sign-off feeds each net at its M9 pins as ideal sources. It takes power at its default corner,
@@ -362,7 +361,7 @@ the typical one, and the percentages are of the typical supply. The drop is coun
 the M9 pins down. The chip's drop from its supply to those pins adds to it, and the 3% is the
 block's share of the chip's budget. The repository records no budget for the chip as a whole, so
 the share left to the top is not set here. Four copies at the workload's activity draw four times
-111.8 mW, about 447 mW, at the typical corner.
+111.7 mW, about 447 mW, at the typical corner.
 
 SRAM supply
 -----------
@@ -519,7 +518,7 @@ B1 on base-10e with ``make b1-views FLOW_VARIANT=base10e A0_VARIANT=base10e``. T
    * - GDS
      - ``ulva_fec.gds``
      - ``6_final.gds`` of the flow
-     - Base-10e carries the post-route timing ECO. There is no metal fill. The SRAM cells are
+     - Base-13 carries the post-route timing ECO. There is no metal fill. The SRAM cells are
        empty. DRC ran on a sample of windows.
    * - LEF
      - ``ulva_fec.lef``
@@ -557,14 +556,14 @@ The views contain no scan-chain description. The chains can be traced in the net
 What was not checked
 --------------------
 
-Neither revision is signed off. The whole sign-off of A0 on base-11 ended SIGNOFF FAIL with 27
-checks passed. Setup (+3.1 ps at SS) and hold (+2.0 ps at FF) are met, and only electrical
-fails, on one load pin at 336.4 ps of slew against 320 ps at SS (``_117357_/A`` on
-``net19635``). B1 on the same database carries that pin with A0's figure. A fix is in the
-flow and has not been run whole; it changes only the inside of the block.
+Neither revision is signed off. The whole sign-off of A0 on base-13 ended SIGNOFF FAIL. Setup
+is met (+3.5 ps at SS), and every slew and capacitance limit is met. Hold misses by 1.9 ps at
+FF on one scan hop inside the block (``input_stage[250]`` of the forward network to
+``carried_3[3]`` of lane 21), and B1 on the same database carries it with A0's figure. Its
+repair changes only the inside of the block.
 
-The ``clk`` tree has 84.0 ps of routed register skew on base-11, against the plan's 50 ps. Beyond these misses, the following
-has not been done or checked:
+The ``clk`` tree has 80.8 ps of routed register skew on base-13, against the plan's 50 ps. Beyond
+these misses, the following has not been done or checked:
 
 - The SRAM macros have typical views only. The figures that rest on them are estimates: the
   SRAM paths inside the block, the Liberty models, the power and the IR drop.
@@ -572,9 +571,8 @@ has not been done or checked:
   port budgets with those of its neighbours, nor its Liberty models with its layout.
 - The drop of the chip's grid down to the four copies' M9 pins has not been analysed. Only static
   drop was measured, and current density is not judged.
-- The next run closes the slew pin above inside the block. The ports and pins will stay as
-  they are.
-- On base-11 the DRC deck ran on 128 of the die's 640 windows, and 63,980 markers in 18 rules
+- The hold repair above will not move the ports or pins.
+- On base-13 the DRC deck ran on 128 of the die's 640 windows, and 64,264 markers in 18 rules
   that stock blocks also break were not judged. The kit has no antenna rules, and the router
   reported no antenna violation.
 - There is no shift-mode Liberty model. The SPEF files per corner come from one set of rules,

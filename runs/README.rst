@@ -283,3 +283,13 @@ committed state.
      - 7,287 after the first route
      - 14,451 (global route)
      - ``flow_base12.rst``
+   * - base-13
+     - 9fccc9b (RTL of the crossing mend) from a clean checkout, one ``make signoff`` with ``--record``, no step by hand
+     - GDS and views; whole sign-off of A0 and B1
+     - +3.5
+     - 0
+     - -1.9 at FF (one scan hop)
+     - 0
+     - 0 (router)
+     - 14,556
+     - ``signoff_base13.rst``

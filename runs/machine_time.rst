@@ -219,3 +219,14 @@ synthesis to global route 1 h 55 min (1 h 11 min), the first detailed route 2 h 
 34.5 GB (57 min), the ECO repair session 18 min (11 min). At that pace the whole make takes
 about 10 hours, so the 6-hour aim is not met on this host, and the run was stopped in the ECO
 route at the end of the session.
+
+Run base-13, make signoff on one host
+-------------------------------------
+
+Run base-13 (``signoff_base13.rst``) is one ``make signoff`` from a clean worktree of 9fccc9b,
+on a host (15 cores, 47 GB) that ran each flow stage within 10% of base-11's time. The flow
+from synthesis to the hand-off views took 4 h 48 min (12:43 to 17:31): synthesis to global
+route 1 h 11 min, the first detailed route 58 min (34.5 GB peak), the timing ECO 2 h 18 min
+with its route of 1 h 58 min in eight router passes, and finish, reports and views 20 min.
+A0's sign-off at ``-j 8`` then took 1 h 15 min (17:31 to 18:46), beside B1's ECO, route repair
+(clean at the check of pass 4), sign-off at ``-j 6`` and XOR.

@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-11, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-13, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -15,68 +15,62 @@ keeps the review findings and the tests that cover them, `doc/respin.rst` the B1
 
 ## Targets and results
 
-Figures come from run `base-11` unless the row names another; `runs/README.rst` lists every
-run. Run base-11 is `make signoff` from a clean worktree of 681c3c9 with an empty build
-folder: synthesis to GDS, the post-route timing ECO, the views, the own checks and B1
-(`runs/signoff_base11.rst`). Two faults of the make stopped parts of it, and those parts were
-finished by hand on the same database from the same worktree: the A0 sign-off (the make had
-given `--record` and `--release` to one run, which the command refuses) and B1 from the
-seventh pass of its route repair (the make allowed six). Both sign-offs ran with `--record`
-(`runs/signoff.csv`). Timing is at SS for setup (FF added for hold), with scan flops, 5%
+Figures come from run `base-13` unless the row names another; `runs/README.rst` lists every
+run. Run base-13 is one `make signoff SIGNOFF_FLAGS=--record` from a clean worktree of 9fccc9b
+with an empty build folder: synthesis to GDS, the post-route timing ECO, the views, A0's
+sign-off and own checks, and B1's ECO, sign-off and base-layer XOR, with no step by hand
+(`runs/signoff_base13.rst`). Both sign-offs are kept in `runs/signoff.csv`. Timing is at SS for setup (FF added for hold), with scan flops, 5%
 derates and 27 ps of setup and 8 ps of hold uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 909 ps | met: WNS +3.1 ps at SS, +117.0 ps at TT, +131.7 ps at FF (sign-off slack, 42 of 42) | sign-off |
-| hold at SS, TT and FF | no negative slack | met: +2.0 ps at FF, +11.2 ps at TT, +13.8 ps at SS | sign-off |
-| signal slew | at most 320 ps at SS | **1 pin over at SS** in both modes, `_117357_/A` at 336.4 ps (TT and FF pass; base-10g had 8 pins at up to 338 ps) | sign-off electrical |
+| core clock at SS | 909 ps | met: WNS +3.5 ps at SS, +132.6 ps at TT, +182.8 ps at FF | sign-off slack |
+| hold at SS, TT and FF | no negative slack | **1 endpoint at -1.9 ps at FF** in both modes, a scan hop into lane 21 (`runs/signoff_base13.rst`); +0.3 ps at SS, +3.7 ps at TT | sign-off slack |
+| signal slew | at most 320 ps at SS | met in both modes at every corner (base-11 had one pin at 336.4 ps) | sign-off electrical |
 | clock slew | at most 60 ps at TT | passes | sign-off clocks |
 | port-register skew | within 45.5 ps of the mean arrival | passes | sign-off clocks |
-| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | **84.0 ps on `clk`**, 40.6 ps on `pclk`; latest `clk` sink 550.6 ps against 500 ps | `6_final_clocks_slow.log`, `runs/clock_tree.rst` |
+| clock tree | at most 50 ps of routed register skew at SS (plan, Clock trees) | **80.8 ps on `clk`**, 45.0 ps on `pclk`; latest `clk` sink 483.1 ps against 500 ps | `6_final_clocks_slow.log`, `runs/clock_tree.rst` |
 | LDPC iteration, Zc 128, 42 rows | at most 1,650 cycles | 1,610 cycles | bench run `workload` |
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
-| planned size | 100,000 cells (1.5 times allowed) | 98,943 cells after synthesis | sign-off size |
+| planned size | 100,000 cells (1.5 times allowed) | 99,471 cells after synthesis | sign-off size |
 | outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 | sign-off goals |
 | SLVT share | at most 28% of cells | 0.15% | own check `check_vt` |
 | spare cells | about 2% of cell area, a group in every 25 um square | 0 misses | own check `check_spares` |
 | routing | M1 to M7, no violation | 0 router violations after the ECO's route; routing, DRC and LVS pass | sign-off |
-| IR drop | within 3% per rail | 1.70% on VDD, 1.79% on VSS (static, workload activity, SRAM power from the plan) | sign-off ir |
-| power | -- | 111.6 mW | sign-off power |
-| cell area | -- | 14,525 um2 of standard cells, wire 1.18 m | sign-off figures |
+| IR drop | within 3% per rail | 1.69% on VDD, 1.78% on VSS (static, workload activity, SRAM power from the plan) | sign-off ir |
+| power | -- | 111.7 mW | sign-off power |
+| cell area | -- | 14,556 um2 of standard cells, wire 1.19 m | sign-off figures |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items; on the mended RTL with the final bench, 29 of 30 and 19 of 20 caught, lines 99.2% and branches 98.3% (survivors 19 and 102, with 97 set aside, `runs/mutant_survivors.rst`) | sign-off; function run of 88450a4 |
 | own checks | every check passes | pass, 65 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: electrical only (the one slew pin) | record of 681c3c9 |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 28 checks passed; failed: electrical only, A0's slew pin; frozen, routing, DRC, LVS and slack pass | record of 681c3c9 |
-| B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | **not met on the host of base-12**: every stage 1.6 to 2.1 times as long as in base-11 (flow to views 4 h 16 min there), about 10 hours for the whole make (`runs/machine_time.rst`) | base-11, base-12 |
+| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed; failed: slack (the hold endpoint at FF) and electrical (only its pending rows, which name a slew miss that is gone) | record of 9fccc9b |
+| whole sign-off, B1 | SIGNOFF PASS | base-11: **SIGNOFF FAIL**, 28 checks passed, electrical only (A0's slew pin of base-11); base-13's B1 sign-off had reached slack, which fails on A0's hold endpoint, when this table was written | records of 681c3c9 and 9fccc9b |
+| B1 base-layer XOR | zero differences | base-11: PASS, no difference below M1 on 18 layers | `make check-base-xor` |
+| make signoff within 6 hours | 6 h | base-13: flow to views 4 h 48 min and A0's sign-off 1 h 15 min, 6 h 3 min to A0's verdict, with B1 beside it (`runs/machine_time.rst`) | base-13 |
 
 ## Status
 
 The design is **not signed off**, and release 1.0 is not named. The release bars
 (`make release`) were not run, since the whole sign-off failed.
 
-The figures above are of run base-11, whose RTL is older than the crossing mend of 11eebbd
-(section RTL freeze). The mended RTL passes the bench, coverage, mutants and the RTL
-equivalence check, and sign-off's crossing check on its synthesized netlist, but no whole run
-of it has finished yet, so its layout, B1 and both sign-offs are still to be made
-(`runs/flow_base12.rst`).
+The figures above are of run base-13, the first whole run of the RTL with the crossing mend of
+11eebbd (section RTL freeze), made by one `make signoff` from a clean checkout of 9fccc9b
+(`runs/signoff_base13.rst`).
 
 - Closed: specification, interface specification and review table; reference model and
   generated cases; RTL at 32 lanes, frozen; testbench, coverage and mutants; constraints by
   mode; the flow to GDS with scan, spare cells, floorplan, power grid and clock trees; the
   post-route timing ECO; the own checks; B1's patch, ECO and sign-off configuration; hand-off
-  views; integration and respin notes. On base-11 every sign-off check of A0 passes but one.
-- Open, A0: one load pin at 336.4 ps of slew against 320 ps at SS, on `net19635` (a BUFx3
-  driving two loads). The ECO's long-wire split passed it over because its driver slew (166.0
-  ps) was just over half the loads' slew (318.3 ps in the ECO session). Two fixes are
-  committed after 681c3c9 and not yet in a full run: the split now takes every net whose slew
-  grows along its wire by at least half (tried in the repair session on base-11, where it
-  splits `net19635` among 10 wires), and the Vt step gives the driver of any load still over
-  the limit its SLVT twin (tried on base-11's routed result, where it took the pin from 336.4
-  to 322.8 ps, not enough alone). The miss stands in `signoff/pending` for A0 and B1.
-- Open, clock tree: `clk` spreads 84.0 ps over its registers against the plan's 50 ps budget,
-  and its latest sink is 50.6 ps over the 500 ps insertion budget. Sign-off's clock checks
-  pass and setup and hold close with this tree. Three attempts are recorded in
+  views; integration and respin notes. The slew miss of base-11 is closed: the long-wire
+  split of the ECO now takes every net whose slew grows along its wire by at least half, and
+  base-13 has no load over 320 ps.
+- Open, A0: one hold endpoint at -1.9 ps at FF in both modes, the scan hop from
+  `u_engine.u_forward.input_stage[250]` to `u_engine.g_lane[21].u_lane.carried_3[3]` (SI), whose
+  capture flop behind lane gate 2 is clocked 53 ps after the launch flop. The ECO's repair
+  session left +5.0 ps at FF, and its route took that to -1.9 ps; no step after the route
+  repairs hold. The miss stands in `signoff/pending`.
+- Open, clock tree: `clk` spreads 80.8 ps over its registers against the plan's 50 ps budget
+  (84.0 ps in base-11); its latest sink, at 483.1 ps, is now within the 500 ps insertion
+  budget. Sign-off's clock checks pass. Three attempts are recorded in
   `runs/clock_tree.rst` (lane-group gates cloned by region, long leaves kept from slowing,
   the second balancing after the SRAMs); the cause left is long tree wires whose routed delay
   the tree's estimate misses by about 50 ps.

@@ -421,8 +421,8 @@ Revision B1
 -----------
 
 B1 rewires spare cells of the A0 database in M1 and above. No cell is added or moved, and the
-clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-10e, its
-base-layer XOR against the A0 GDS of base-10e was clean on 17 layers. The change used one spare
+clock tree, pins, outline and power grid are those of A0. Built on the routed A0 of base-13, its
+base-layer XOR against the A0 GDS of base-13 was clean on 18 layers. The change used one spare
 group (14 gates and one ``pclk`` flop) out of 2,040 free spare gates and 68 free ``pclk`` spare
 flops. The top sees two changes.
 
@@ -500,12 +500,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the A0 database into ``build/flow/views/<variant>/``, and
-``make signoff`` builds them for A0 and B1. Base-11 built A0's in the make and B1's with
-``make b1-views`` once B1 had been finished by hand. The
-base-10e views were written with ``make -o final -o eco-timing -o route views
-FLOW_VARIANT=base10e``. ``make b1-views``
-writes the same set for B1 into ``build/flow/views/b1``. The B1 views there were written from
-B1 on base-10e with ``make b1-views FLOW_VARIANT=base10e A0_VARIANT=base10e``. The views are build results and are not kept in the repository. The A0 database
+``make signoff`` builds them for A0 and B1, as it did in base-13. ``make b1-views`` writes the
+same set for B1 into ``build/flow/views/b1``. The views are build results and are not kept in
+the repository. The A0 database
 (``6_final.odb``) and the B1 ECO script (``eco/b1_eco.tcl``) are handed over beside them.
 
 .. list-table::
@@ -579,6 +576,6 @@ these misses, the following has not been done or checked:
   so they give the slow and fast models the same parasitics.
 - Corner spacing between new wires and held wires is caught by the route repair's check after
   the ECO's held route (``flow/route_repair.tcl``) and by sign-off's routing check. Markers of
-  one net alone are left to the DRC deck, which passed them on base-10e. The ECO script has run
+  one net alone are left to the DRC deck, which passed them on base-13. The ECO script has run
   on a new A0 synthesis (base-9), whose STATUS decode has the opposite polarity, and it now reads
   the polarity from the decode cell.

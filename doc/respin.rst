@@ -280,9 +280,12 @@ limit is now 12 passes. Fill, report and GDS followed as in ``make b1-eco``. The
 against base-11's A0 GDS is clean on 18 layers. B1's whole sign-off (``--record``) gave SIGNOFF FAIL with 28 checks passed: frozen, routing, DRC, LVS and slack pass, and electrical fails only on A0's slew pin (``_117357_/A``, 336.4 ps at SS). The record "Run base-11"
 in ``runs/`` gives the lines.
 
-Base-11's A0 has the RTL before the crossing mend, and its B1 ECO built the done event with a
-NAND2 on the core-in-reset synchronizer. The ECO now builds it with an INVx2 (table above) and
-has not yet run on a routed A0 of the mended RTL.
+On the routed A0 of run base-13 (``make signoff`` of 9fccc9b, the first with the crossing mend)
+the ECO built the done event with the INVx2 of the table above. It took the decode from
+``_177965_``, active high, spare group ``0_1`` with the flag flop ``spare_0_1_sdfhx1_2`` at
+13.15, 39.55 um, 14 gates and 44 pin edits. The held route ended with 0 violations, and the
+route repair was clean at the check of pass 4 (``FLW-1004 Pass 4: no marker around the 31
+nets of the ECO``). Fill, report and GDS followed as in ``make b1-eco``. B1's whole sign-off (``--record``) gave SIGNOFF FAIL with 27 checks passed: frozen, routing, DRC and LVS pass, and slack fails only on A0's hold endpoint at FF (-1.9 ps, the same figure as in A0). Electrical failed only on the pending row of base-11's slew pin, under which nothing fails any more. The base-layer XOR against base-13's A0 GDS is clean on 18 layers. The record "Run base-13" in ``runs/`` gives the lines.
 
 Open items
 ----------
@@ -294,7 +297,8 @@ Open items
   (base-10e) the repair was clean after two routed passes, and B1's whole sign-off found no
   routing, DRC or LVS miss ("B1 on the routed A0 of base-10" in ``runs/``). On base-11 it
   needed seven routed passes, and each pass moved the markers rather than clearing them, so
-  the repair reaches clean by chance and not by converging.
+  the repair reaches clean by chance and not by converging. On base-13 it was clean after three
+  routed passes.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

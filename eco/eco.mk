@@ -79,9 +79,12 @@ b1-ready-paths:
 	done
 
 # B1 SIGN-OFF
+# The XOR runs after a failed sign-off too, and the target fails if either failed.
 b1-signoff: b1
-	signoff run $(B1_SIGNOFF_CONFIG) -D a0=$(A0_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulva_fec_b1
-	$(MAKE) check-base-xor
+	status=0; \
+	signoff run $(B1_SIGNOFF_CONFIG) -D a0=$(A0_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulva_fec_b1 || status=1; \
+	$(MAKE) --no-print-directory check-base-xor || status=1; \
+	exit $$status
 
 # KLayout's Python module comes with $PYTHON_EXE.
 check-base-xor:

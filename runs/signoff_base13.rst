@@ -124,3 +124,40 @@ and the ECO's route took it to -1.9 ps, as the flow's own line after the route s
 Vt step after the route repairs setup only, so nothing in the flow meets a hold miss that the
 route makes. The next step is a hold repair on the routed result (a delay buffer on the hop
 with an incremental route of its nets, as B1's held route does), which has not been written.
+
+B1
+--
+``make b1-signoff`` ran beside A0's sign-off: B1's synthesis for the equivalence check (17:31
+to 17:38), the ECO and its held route (0 violations), the route repair, fill, report and GDS
+(to 18:03), and B1's whole sign-off with ``--record`` at ``-j 6`` (18:03 to 19:26). The ECO
+took the decode from ``_177965_`` (active high, where base-11's was active low), spare group
+``0_1`` with 14 gates and the flag flop ``spare_0_1_sdfhx1_2``, and made 44 pin edits. The
+route repair was clean at the check of pass 4::
+
+    [INFO FLW-1015] Pass 4: 0 markers name a net of the ECO, 7 name only A0 nets, 37 name one net alone.
+    [INFO FLW-1004] Pass 4: no marker around the 31 nets of the ECO.
+
+B1's sign-off::
+
+    PASS  frozen       7 of 7 items passed, 454 s
+    FAIL  electrical   13 of 14 items passed, 1867 s
+            fail pending/slew/func/SS: nothing fails under the pending row ulva_fec_b1:electrical:slew/func/SS: remove the row
+    FAIL  slack        40 of 42 items passed, 1870 s
+            fail hold/func/FF: -0.001943 ns (at least 0), ... 1 of 26437 endpoints miss, by 0.001943 ns in all
+            fail hold/shift/FF: -0.001943 ns (at least 0), ... 1 of 26432 endpoints miss, by 0.001943 ns in all
+    PASS  routing      5 of 5 items passed, 4231 s
+    PASS  drc          3 of 3 items passed, 4703 s
+    SIGNOFF FAIL ulva_fec_b1 (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The hold endpoint is A0's, with A0's figure, and setup (+3.5 ps at SS), IR drop and the rest
+match A0's.
+
+What failed in the make
+-----------------------
+``make b1-signoff`` ran the base-layer XOR as a second command after the sign-off, so the
+failed sign-off stopped it before the XOR. The XOR was run by hand from the same worktree with
+``make check-base-xor FLOW_VARIANT=base`` at 19:33::
+
+    BASE XOR PASS: no difference below M1 on 18 layers
+
+The target now runs the XOR after a failed sign-off too and fails if either failed.

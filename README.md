@@ -41,10 +41,10 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | power | -- | 111.7 mW | sign-off power |
 | cell area | -- | 14,556 um2 of standard cells, wire 1.19 m | sign-off figures |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items; on the mended RTL with the final bench, 29 of 30 and 19 of 20 caught, lines 99.2% and branches 98.3% (survivors 19 and 102, with 97 set aside, `runs/mutant_survivors.rst`) | sign-off; function run of 88450a4 |
-| own checks | every check passes | pass, 65 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
+| own checks | every check passes | pass, 68 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
 | whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed; failed: slack (the hold endpoint at FF) and electrical (only its pending rows, which name a slew miss that is gone) | record of 9fccc9b |
-| whole sign-off, B1 | SIGNOFF PASS | base-11: **SIGNOFF FAIL**, 28 checks passed, electrical only (A0's slew pin of base-11); base-13's B1 sign-off had reached slack, which fails on A0's hold endpoint, when this table was written | records of 681c3c9 and 9fccc9b |
-| B1 base-layer XOR | zero differences | base-11: PASS, no difference below M1 on 18 layers | `make check-base-xor` |
+| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: slack (A0's hold endpoint, same figure) and electrical (only its pending row of base-11's slew pin); frozen, routing, DRC and LVS pass | record of 9fccc9b |
+| B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
 | make signoff within 6 hours | 6 h | base-13: flow to views 4 h 48 min and A0's sign-off 1 h 15 min, 6 h 3 min to A0's verdict, with B1 beside it (`runs/machine_time.rst`) | base-13 |
 
 ## Status
@@ -75,7 +75,7 @@ The figures above are of run base-13, the first whole run of the RTL with the cr
   the second balancing after the SRAMs); the cause left is long tree wires whose routed delay
   the tree's estimate misses by about 50 ps.
 - Open, flow: the B1 route repair moves corner spacing markers at the west pin edge from pass
-  to pass rather than converge; it was clean at pass 8 on base-11 and at pass 2 on base-10g.
+  to pass rather than converge; its check was clean at pass 8 on base-11, pass 4 on base-13 and pass 2 on base-10g.
 - Known weak: mutants 19 and 102 survive and 97 is set aside (17, 102 and 97 in the draw of base-10). Their changes were traced to internal state
   only, with equal port traces in every cycle, and the RTL shows why no port sees them
   (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`

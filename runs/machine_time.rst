@@ -228,5 +228,10 @@ on a host (15 cores, 47 GB) that ran each flow stage within 10% of base-11's tim
 from synthesis to the hand-off views took 4 h 48 min (12:43 to 17:31): synthesis to global
 route 1 h 11 min, the first detailed route 58 min (34.5 GB peak), the timing ECO 2 h 18 min
 with its route of 1 h 58 min in eight router passes, and finish, reports and views 20 min.
-A0's sign-off at ``-j 8`` then took 1 h 15 min (17:31 to 18:46), beside B1's ECO, route repair
-(clean at the check of pass 4), sign-off at ``-j 6`` and XOR.
+A0's sign-off at ``-j 8`` then took 1 h 15 min (17:31 to 18:46), and the own checks ran
+after it. B1 ran beside them: synthesis, ECO, route repair (clean at the check of pass 4),
+fill and GDS 32 minutes, then its sign-off at ``-j 6`` 1 h 23 min (18:03 to 19:26). With
+``make b1-views`` the make ended at 19:32, 6 h 49 min after it began, so the 6-hour aim is
+missed by 49 minutes on this host. A0's verdict came at 6 h 3 min. B1's sign-off, which starts
+only when A0's views are written, is the tail: it ran 83 minutes at ``-j 6`` beside A0's
+sign-off at ``-j 8``, against 63 minutes in base-11.

@@ -161,3 +161,22 @@ failed sign-off stopped it before the XOR. The XOR was run by hand from the same
     BASE XOR PASS: no difference below M1 on 18 layers
 
 The target now runs the XOR after a failed sign-off too and fails if either failed.
+
+After the make
+--------------
+``make signoff`` ended at 19:32 with exit 2 (both sign-offs failed), after ``make b1-views``.
+``make b1-ready-paths FLOW_VARIANT=base`` then timed B1's LLR ready port on the B1 views, at
+SS and then at FF::
+
+    worst to in_ready, setup                        188.3 ps  from u_core_reset.stage2$_DFF_PN0_/QN
+    in_ready_q to in_ready, hold                    171.8 ps  from u_writer.in_ready_q$_SDFF_PN0_/QN
+    beat counter to in_ready_q, setup               269.5 ps  from u_writer.head_remaining[4]$_SDFFE_PN0P_/QN
+    worst into in_ready_q, hold                      29.4 ps  from in_last
+    (FF)
+    in_ready_q to in_ready, hold                     95.7 ps  from u_writer.in_ready_q$_SDFF_PN0_/QN
+    worst into in_ready_q, hold                      12.5 ps  from in_last
+
+Not done
+--------
+The hold repair after the ECO's route, and with it a sign-off that passes, are left to the next
+run. The release bars were not run.

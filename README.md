@@ -45,7 +45,7 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed; failed: slack (the hold endpoint at FF) and electrical (only its pending rows, which name a slew miss that is gone) | record of 9fccc9b |
 | whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: slack (A0's hold endpoint, same figure) and electrical (only its pending row of base-11's slew pin); frozen, routing, DRC and LVS pass | record of 9fccc9b |
 | B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | base-13: flow to views 4 h 48 min and A0's sign-off 1 h 15 min, 6 h 3 min to A0's verdict, with B1 beside it (`runs/machine_time.rst`) | base-13 |
+| make signoff within 6 hours | 6 h | **not met**: 6 h 49 min (A0's verdict at 6 h 3 min; B1's sign-off, which starts after A0's views, is the tail) | base-13, `runs/machine_time.rst` |
 
 ## Status
 

@@ -177,15 +177,35 @@ there. This is the one case in which B1's ``in_ready`` is low inside a block.
 Job port timing
 ---------------
 
-The descriptor queue holds two jobs that the writer has not finished. ``job_ready`` is high when
-the queue has room, the core has been out of reset for a cycle and the core's copy of the job
-enable is set. When the queue is full, ``job_ready`` rises at the edge at which the oldest job
-leaves it, which for a legal job is the edge after the one that takes its ``in_last`` beat. A
-polar job's mask beats are taken once its block has a channel buffer, so they never meet an
+The descriptor queue holds two jobs that the writer has not finished. For a descriptor,
+``job_ready`` is high when the queue has room, the core has been out of reset for a cycle and
+the core's copy of the job enable is set. When the queue is full, ``job_ready`` rises at the
+edge at which the oldest job leaves it:
+
+==========================================  ===================================================
+oldest job                                  leaves at
+==========================================  ===================================================
+legal                                       the edge after the one that takes its ``in_last``
+                                            beat
+B1, ``in_last`` beat taken ahead of its     the sixth edge after the one that takes the
+descriptor                                  descriptor
+B1, ``in_last`` beat taken ahead of its     the third edge after the one that frees the buffer
+buffer
+B1, polar, ``in_last`` beat taken ahead of  the fourth edge after the one that takes the last
+its mask                                    mask beat
+illegal                                     the second edge after the one that frees a buffer
+                                            for it, or the fifth after the one that takes its
+                                            descriptor when a buffer is free then
+illegal, polar                              the third edge after the one that takes its last
+                                            mask beat
+==========================================  ===================================================
+
+A polar job's mask beats are taken once its block has a channel buffer, so they never meet an
 LLR write, and ``job_ready`` then stays high until all 16 are taken. Until then the job port
-waits, however much room the queue has. A CONFIG write reaches the core through a two-flop
-synchronizer, so ``job_ready`` follows a new job enable after the fourth rising edge of ``clk``
-after the ``pclk`` edge that completes the write (the fifth when the two edges nearly meet).
+waits, however much room the queue has. The job enable does not stop the mask beats of a polar
+job whose descriptor was taken. A CONFIG write reaches the core through a two-flop synchronizer,
+so ``job_ready`` follows a new job enable after the fourth rising edge of ``clk`` after the
+``pclk`` edge that completes the write (the fifth when the two edges nearly meet).
 
 Output port timing
 ------------------

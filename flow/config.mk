@@ -24,8 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
-# Slow corner, LVT first. RVT is loaded only for the cells that the RTL
-# instantiates (clock gate, lead ties), and flow.mk bars it from mapping.
+# Slow corner, LVT first. RVT is loaded for the cells that the RTL
+# instantiates (clock gate, lead ties) and for the hold swaps after the timing
+# ECO (flow/eco_hold.tcl), and flow.mk bars it from mapping.
 # SLVT Liberty is loaded from the clock tree on (flow.mk), but the database,
 # made at floorplan, holds no SLVT master, so no repair before the post-route
 # timing ECO can use it. The ECO adds the SLVT LEF (flow/eco_timing.tcl).

@@ -14,7 +14,8 @@ SIGNOFF_CONFIG ?= signoff/ulva_fec.toml
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, so flops map to DFFHQN. RVT cells come only from
-# the RTL, and SLVT cells only from the setup repair of the timing ECO.
+# the RTL and the hold repair of the timing ECO, and SLVT cells only from its
+# setup repair.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 # The flow's own makefile is not safe in parallel (make ci runs with -j 2).
@@ -99,8 +100,9 @@ route: cts
 # What the repairs at placement parasitics left is repaired on the routed
 # database with extracted parasitics (flow/eco_timing.tcl), and the block is
 # routed again from its guides (flow/eco_route.tcl). Filler cells and the
-# slack after the ECO come last (flow/eco_finish.tcl). The result replaces
-# the routed database ahead of fill and GDS.
+# slack after the ECO come next (flow/eco_finish.tcl), then Vt swaps for
+# setup and for hold on the routed result. The result replaces the routed
+# database ahead of fill and GDS.
 #
 # A leaf clock buffer whose sinks see more than ECO_CLOCK_SLEW ps of slew at
 # SS is upsized by the ECO (sign-off's limit is 60 ps at TT).
@@ -114,6 +116,14 @@ ECO_VT_MARGIN ?= 3
 # The same step gives the driver of a load over ECO_WIRE_SLEW, less
 # ECO_VT_SLEW_MARGIN percent, its SLVT twin.
 ECO_VT_SLEW_MARGIN ?= 5
+# Last, every endpoint with less than ECO_HOLD_MARGIN ps of hold slack at
+# either corner on that extraction has cells of its path swapped to RVT
+# (flow/eco_hold.tcl), where the swap leaves ECO_HOLD_SETUP_GUARD ps of setup
+# slack through the cell. On base-13 the ECO's route took the repair session's
+# +5.0 ps at FF to -1.9 ps. The session's figure is sign-off's to 0.1 ps, so
+# 2 ps covers that.
+ECO_HOLD_MARGIN ?= 2
+ECO_HOLD_SETUP_GUARD ?= 20
 
 # Each routed pass of the B1 route repair moves corner spacing markers at the
 # crowded west pin edge rather than clearing them all, so clean comes by
@@ -147,7 +157,9 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish ECO_FINISH_IN_DB=5_4_eco_routed.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
 	  ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) ECO_VT_SLEW_MARGIN=$(ECO_VT_SLEW_MARGIN)
-	cp $(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+	cp $(FLOW_RESULTS)/5_4_eco_hold.odb $(FLOW_RESULTS)/5_route.odb
 
 eco-timing: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_eco.odb

@@ -287,6 +287,12 @@ the ECO built the done event with the INVx2 of the table above. It took the deco
 route repair was clean at the check of pass 4 (``FLW-1004 Pass 4: no marker around the 31
 nets of the ECO``). Fill, report and GDS followed as in ``make b1-eco``. B1's whole sign-off (``--record``) gave SIGNOFF FAIL with 27 checks passed: frozen, routing, DRC and LVS pass, and slack fails only on A0's hold endpoint at FF (-1.9 ps, the same figure as in A0). Electrical failed only on the pending row of base-11's slew pin, under which nothing fails any more. The base-layer XOR against base-13's A0 GDS is clean on 18 layers. The record "Run base-13" in ``runs/`` gives the lines.
 
+Run base-13h is base-13's A0 with two hold buffers swapped to RVT by the hold repair after the
+timing ECO, which moved no cell and no wire. On it the ECO made the same choices and its route
+repair was again clean at the check of pass 4. B1's whole sign-off (``--record``) gave SIGNOFF
+PASS with 29 checks passed, and the base-layer XOR against base-13h's A0 GDS is clean on 18
+layers. The record "Run base-13h" in ``runs/`` gives the lines.
+
 Open items
 ----------
 
@@ -297,8 +303,8 @@ Open items
   (base-10e) the repair was clean after two routed passes, and B1's whole sign-off found no
   routing, DRC or LVS miss ("B1 on the routed A0 of base-10" in ``runs/``). On base-11 it
   needed seven routed passes, and each pass moved the markers rather than clearing them, so
-  the repair reaches clean by chance and not by converging. On base-13 it was clean after three
-  routed passes.
+  the repair reaches clean by chance and not by converging. On base-13 and base-13h it was
+  clean after three routed passes.
 - A0's own timing misses stand in B1 too. The testbench with ``+revision=B1`` was not run on
   the base-4 trial. On the B1 of base-7 it passed in sign-off (16 of 16).
 - The ECO finds the clear term and the read gate by their function in the netlist, which

@@ -293,3 +293,13 @@ committed state.
      - 0 (router)
      - 14,556
      - ``signoff_base13.rst``
+   * - base-13h
+     - base-13's routed ECO database through the hold repair of 8e83187 (two hold buffers to RVT), then fill, GDS, views, own checks and B1 by hand in the order of ``make signoff``
+     - GDS and views; whole sign-off of A0 and B1
+     - +3.5
+     - 0
+     - met (+3.1 at FF, +0.3 at SS)
+     - 0
+     - 0 (router)
+     - 14,556
+     - ``signoff_base13h.rst``

@@ -235,3 +235,13 @@ fill and GDS 32 minutes, then its sign-off at ``-j 6`` 1 h 23 min (18:03 to 19:2
 missed by 49 minutes on this host. A0's verdict came at 6 h 3 min. B1's sign-off, which starts
 only when A0's views are written, is the tail: it ran 83 minutes at ``-j 6`` beside A0's
 sign-off at ``-j 8``, against 63 minutes in base-11.
+
+Run base-13h, the steps after the hold repair
+---------------------------------------------
+
+Run base-13h (``signoff_base13h.rst``) ran on the same host from base-13's routed ECO database.
+The hold repair took 2 min 34 s, fill, final report, GDS and the clock reports 14 minutes, and
+the views 5 minutes. A0's sign-off at ``-j 8`` took 66 minutes and the own checks 10 more. B1 ran
+beside them: ECO, route repair (clean at the check of pass 4), fill and GDS 27 minutes, then
+its sign-off at ``-j 6`` 75 minutes. A whole ``make signoff`` gains only the 2.5 minutes of
+the hold repair over base-13's 6 h 49 min.

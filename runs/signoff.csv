@@ -10,7 +10,7 @@ ulva_fec,die_area_um2,60466.2
 ulva_fec,die_aspect,1.6
 ulva_fec,excepted_endpoints,6418
 ulva_fec,exceptions,20
-ulva_fec,hold_slack_ns,-0.001943
+ulva_fec,hold_slack_ns,0.00033
 ulva_fec,max_delays_ns,10.909
 ulva_fec,period_ns,0.909
 ulva_fec,power_mw,111.66
@@ -29,7 +29,7 @@ ulva_fec_b1,die_area_um2,60466.2
 ulva_fec_b1,die_aspect,1.6
 ulva_fec_b1,excepted_endpoints,6420
 ulva_fec_b1,exceptions,20
-ulva_fec_b1,hold_slack_ns,-0.001943
+ulva_fec_b1,hold_slack_ns,0.000328
 ulva_fec_b1,max_delays_ns,10.909
 ulva_fec_b1,period_ns,0.909
 ulva_fec_b1,power_mw,111.659

@@ -6,7 +6,7 @@ propagation on one array of 32 lanes. It is a flat hard block on ASAP7 with ten 
 clocked at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with an APB register file on a 100 MHz clock.
 Revision A0 is the spare-cell base tapeout and B1 a metal-only respin.
 
-![Routed layout of run base-13, supply nets hidden](runs/layout_routed.png)
+![Routed layout of run base-13h, supply nets hidden](runs/layout_routed.png)
 
 The specification is `doc/plan.rst` (algorithm, layout of data, implementation) and
 `doc/interface.rst` (ports, formats, registers, timing at the ports). `doc/design_review.rst`
@@ -15,17 +15,20 @@ keeps the review findings and the tests that cover them, `doc/respin.rst` the B1
 
 ## Targets and results
 
-Figures come from run `base-13` unless the row names another; `runs/README.rst` lists every
+Figures come from run `base-13h` unless the row names another; `runs/README.rst` lists every
 run. Run base-13 is one `make signoff SIGNOFF_FLAGS=--record` from a clean worktree of 9fccc9b
 with an empty build folder: synthesis to GDS, the post-route timing ECO, the views, A0's
 sign-off and own checks, and B1's ECO, sign-off and base-layer XOR, with no step by hand
-(`runs/signoff_base13.rst`). Both sign-offs are kept in `runs/signoff.csv`. Timing is at SS for setup (FF added for hold), with scan flops, 5%
+(`runs/signoff_base13.rst`). Run base-13h takes base-13's routed ECO database through the hold
+repair that the ECO now ends with (8e83187) and then through every later step of `make
+signoff`, given by hand from a worktree of 8e83187 (`runs/signoff_base13h.rst`). Both
+sign-offs of base-13h are kept in `runs/signoff.csv`. Timing is at SS for setup (FF added for hold), with scan flops, 5%
 derates and 27 ps of setup and 8 ps of hold uncertainty.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS | 909 ps | met: WNS +3.5 ps at SS, +132.6 ps at TT, +182.8 ps at FF | sign-off slack |
-| hold at SS, TT and FF | no negative slack | **1 endpoint at -1.9 ps at FF** in both modes, a scan hop into lane 21 (`runs/signoff_base13.rst`); +0.3 ps at SS, +3.7 ps at TT | sign-off slack |
+| hold at SS, TT and FF | no negative slack | met: +0.3 ps at SS, +6.3 ps at TT, +3.1 ps at FF, in both modes | sign-off slack |
 | signal slew | at most 320 ps at SS | met in both modes at every corner (base-11 had one pin at 336.4 ps) | sign-off electrical |
 | clock slew | at most 60 ps at TT | passes | sign-off clocks |
 | port-register skew | within 45.5 ps of the mean arrival | passes | sign-off clocks |
@@ -34,7 +37,7 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | polar iteration, N 1,024 | at most 704 cycles | 616 cycles | bench run `workload` |
 | planned size | 100,000 cells (1.5 times allowed) | 99,471 cells after synthesis | sign-off size |
 | outline | 1.6:1, at most 60,500 um2 | 311.04 x 194.40 um, 60,466 um2, 1.600 | sign-off goals |
-| SLVT share | at most 28% of cells | 0.15% | own check `check_vt` |
+| SLVT share | at most 28% of cells | 0.20% | own check `check_vt` |
 | spare cells | about 2% of cell area, a group in every 25 um square | 0 misses | own check `check_spares` |
 | routing | M1 to M7, no violation | 0 router violations after the ECO's route; routing, DRC and LVS pass | sign-off |
 | IR drop | within 3% per rail | 1.69% on VDD, 1.78% on VSS (static, workload activity, SRAM power from the plan) | sign-off ir |
@@ -42,19 +45,23 @@ derates and 27 ps of setup and 8 ps of hold uncertainty.
 | cell area | -- | 14,556 um2 of standard cells, wire 1.19 m | sign-off figures |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | pass: 16 of 16, 3 of 3, 2 of 2 items; on the mended RTL with the final bench, 29 of 30 and 19 of 20 caught, lines 99.2% and branches 98.3% (survivors 19 and 102, with 97 set aside, `runs/mutant_survivors.rst`) | sign-off; function run of 88450a4 |
 | own checks | every check passes | pass, 68 items (floorplan and scan, Vt, spares, scan shift, four-state reset on two netlists and the RTL, RTL equivalence against the freeze) | `make own-checks` in the make |
-| whole sign-off, A0 | SIGNOFF PASS | **SIGNOFF FAIL**, 26 checks passed; failed: slack (the hold endpoint at FF) and electrical (only its pending rows, which name a slew miss that is gone) | record of 9fccc9b |
-| whole sign-off, B1 | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks passed; failed: slack (A0's hold endpoint, same figure) and electrical (only its pending row of base-11's slew pin); frozen, routing, DRC and LVS pass | record of 9fccc9b |
+| whole sign-off, A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | record of base-13h |
+| whole sign-off, B1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (frozen, routing, DRC and LVS among them) | record of base-13h |
 | B1 base-layer XOR | zero differences | PASS, no difference below M1 on 18 layers | `make check-base-xor` |
-| make signoff within 6 hours | 6 h | **not met**: 6 h 49 min (A0's verdict at 6 h 3 min; B1's sign-off, which starts after A0's views, is the tail) | base-13, `runs/machine_time.rst` |
+| make signoff within 6 hours | 6 h | **not met**: 6 h 49 min (A0's verdict at 6 h 3 min; B1's sign-off, which starts after A0's views, is the tail), and the hold repair adds 2.5 min | base-13, `runs/machine_time.rst` |
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not named. The release bars
-(`make release`) were not run, since the whole sign-off failed.
+Both revisions pass the whole sign-off on run base-13h (SIGNOFF PASS for A0 and for B1), and
+the own checks and B1's base-layer XOR pass. Run base-13h is base-13's routed ECO database
+taken through the hold repair that the timing ECO now ends with, and the steps after it were
+given by hand, so one `make signoff` from a clean checkout of this flow has not yet given that
+verdict. Release 1.0 is not named, and the release bars (`make release`) have not been run on
+base-13h.
 
-The figures above are of run base-13, the first whole run of the RTL with the crossing mend of
-11eebbd (section RTL freeze), made by one `make signoff` from a clean checkout of 9fccc9b
-(`runs/signoff_base13.rst`).
+The figures above are of run base-13h (`runs/signoff_base13h.rst`). Run base-13, one `make
+signoff` from a clean checkout of 9fccc9b with the RTL of the crossing mend of 11eebbd (section
+RTL freeze), made every step before the hold repair (`runs/signoff_base13.rst`).
 
 - Closed: specification, interface specification and review table; reference model and
   generated cases; RTL at 32 lanes, frozen; testbench, coverage and mutants; constraints by
@@ -62,12 +69,13 @@ The figures above are of run base-13, the first whole run of the RTL with the cr
   post-route timing ECO; the own checks; B1's patch, ECO and sign-off configuration; hand-off
   views; integration and respin notes. The slew miss of base-11 is closed: the long-wire
   split of the ECO now takes every net whose slew grows along its wire by at least half, and
-  base-13 has no load over 320 ps.
-- Open, A0: one hold endpoint at -1.9 ps at FF in both modes, the scan hop from
-  `u_engine.u_forward.input_stage[250]` to `u_engine.g_lane[21].u_lane.carried_3[3]` (SI), whose
-  capture flop behind lane gate 2 is clocked 53 ps after the launch flop. The ECO's repair
-  session left +5.0 ps at FF, and its route took that to -1.9 ps; no step after the route
-  repairs hold. The miss stands in `signoff/pending`.
+  base-13h has no load over 320 ps.
+- Closed, hold: the ECO's route can move a short path's hold by several ps after its repair
+  session (base-13: +5.0 to -1.9 ps at FF on one scan hop), so the ECO ends with a hold repair
+  on the routed database's own extraction (`flow/eco_hold.tcl`). It swaps cells of each path
+  under 2 ps at SS or FF to their RVT twins, which keep every wire, and stops the flow if a miss
+  is left. On base-13 it swapped the hop's two hold buffers, and FF hold is +3.1 ps.
+  `signoff/pending` is empty.
 - Open, clock tree: `clk` spreads 80.8 ps over its registers against the plan's 50 ps budget
   (84.0 ps in base-11); its latest sink, at 483.1 ps, is now within the 500 ps insertion
   budget. Sign-off's clock checks pass. Three attempts are recorded in
@@ -75,7 +83,7 @@ The figures above are of run base-13, the first whole run of the RTL with the cr
   the second balancing after the SRAMs); the cause left is long tree wires whose routed delay
   the tree's estimate misses by about 50 ps.
 - Open, flow: the B1 route repair moves corner spacing markers at the west pin edge from pass
-  to pass rather than converge; its check was clean at pass 8 on base-11, pass 4 on base-13 and pass 2 on base-10g.
+  to pass rather than converge; its check was clean at pass 8 on base-11, pass 4 on base-13 and base-13h, and pass 2 on base-10g.
 - Known weak: mutants 19 and 102 survive and 97 is set aside (17, 102 and 97 in the draw of base-10). Their changes were traced to internal state
   only, with equal port traces in every cycle, and the RTL shows why no port sees them
   (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`
@@ -133,7 +141,7 @@ ROM generator import it) and `pytest`.
 | `make grt` | global route of the placed design, with the congestion map |
 | `make clock-spread` | every clock sink's late arrival at SS and its tree path, summarized by clock, gate and SRAMs (`SPREAD_STAGE=4_cts`, `5_1_grt` or `6_final`) |
 | `make rom`, `make cases` | regenerate the BG2 ROM and the test cases from the model |
-| `make final` | clock tree, routing, the post-route timing ECO (repair on extracted parasitics, then the whole block routed again), fill and GDS (detailed routing at `ROUTE_CORES`, 14 threads) |
+| `make final` | clock tree, routing, the post-route timing ECO (repair on extracted parasitics, the whole block routed again, then Vt swaps for setup and for hold on the routed result), fill and GDS (detailed routing at `ROUTE_CORES`, 14 threads) |
 | `make final-noeco` | the routed database as it was before the timing ECO, finished to GDS as variant `noeco` |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on a variant's final results |

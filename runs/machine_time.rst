@@ -10,18 +10,18 @@ Stages of run base-7
 
 From the ``Elapsed time`` lines of the flow logs of base-7 (variant ``noeco``):
 
-===========================  ==========  ============
-stage                        time        peak memory
-===========================  ==========  ============
-synthesis                    3 min 41 s  0.7 GB
-floorplan and grid           2 min 40 s  1.1 GB
-global placement             8 min 25 s  2.0 GB
-resizing, detailed place     8 min 24 s  3.0 GB
-clock tree and repair        8 min 50 s  2.5 GB
-global route and repair      20 min 37 s 4.1 GB
-detailed route               2 h 43 min  44.6 GB
-fill, final report, GDS      12 min      5.2 GB
-===========================  ==========  ============
+===========================  ============  ============
+stage                        time          peak memory
+===========================  ============  ============
+synthesis                    3 min 41 s    0.7 GB
+floorplan and grid           2 min 40 s    1.1 GB
+global placement             8 min 25 s    2.0 GB
+resizing, detailed place     8 min 24 s    3.0 GB
+clock tree and repair        8 min 50 s    2.5 GB
+global route and repair      20 min 37 s   4.1 GB
+detailed route               2 h 43 min    44.6 GB
+fill, final report, GDS      12 min        5.2 GB
+===========================  ============  ============
 
 With the hand-off views (about 10 minutes), the whole sign-off of A0 (77 minutes at ``-j 6``,
 88 at ``-j 5`` beside other runs), the own checks (about 15 minutes), ``make b1`` (16
@@ -35,18 +35,18 @@ Run base-10 is the first run from floorplan with the sparser rail vias (V1 every
 and detailed routing at 14 threads (``ROUTE_CORES``), the other stages at 8. From the
 ``Elapsed time`` lines of its logs, with nothing else heavy on the machine:
 
-===========================  ==========  ============
-stage                        time        peak memory
-===========================  ==========  ============
-synthesis                    3 min 34 s  0.7 GB
-floorplan and grid           2 min 34 s  1.1 GB
-global placement             9 min 16 s  2.0 GB
-resizing, detailed place     6 min 33 s  1.9 GB
-clock tree and repair        14 min 17 s 2.6 GB
-global route and repair      26 min 56 s 4.0 GB
-detailed route               1 h 36 min  34.8 GB
-fill, final report, GDS      about 10 min 5.1 GB
-===========================  ==========  ============
+===========================  ============  ============
+stage                        time          peak memory
+===========================  ============  ============
+synthesis                    3 min 34 s    0.7 GB
+floorplan and grid           2 min 34 s    1.1 GB
+global placement             9 min 16 s    2.0 GB
+resizing, detailed place     6 min 33 s    1.9 GB
+clock tree and repair        14 min 17 s   2.6 GB
+global route and repair      26 min 56 s   4.0 GB
+detailed route               1 h 36 min    34.8 GB
+fill, final report, GDS      about 10 min  5.1 GB
+===========================  ============  ============
 
 ``make route`` began at 20:43 and ended at 23:36 (2 h 53 min with the reports and pictures
 between stages), and ``make final`` at 23:55. Detailed routing took 22, 33, 23, 12 and 2

@@ -84,6 +84,16 @@ B1's hold is +0.3 ps at SS and +3.1 ps at FF, on A0's endpoints, and its setup +
 The clock reports of the finished database repeat base-13's figures (``clk`` 80.8 ps of
 register skew, latest sink 483.1 ps, ``pclk`` 45.0 ps), since no clock cell changed.
 
+Release bars
+------------
+``make release`` from the same worktree after both recorded sign-offs, 23:08 to 00:28, B1 at
+``-j 6`` beside A0 at ``-j 8``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ulva_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ulva_fec_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 - The run is not one ``make signoff`` from a clean checkout, and its time says nothing about

@@ -56,8 +56,9 @@ Both revisions pass the whole sign-off on run base-13h (SIGNOFF PASS for A0 and 
 the own checks and B1's base-layer XOR pass. Run base-13h is base-13's routed ECO database
 taken through the hold repair that the timing ECO now ends with, and the steps after it were
 given by hand, so one `make signoff` from a clean checkout of this flow has not yet given that
-verdict. Release 1.0 is not named, and the release bars (`make release`) have not been run on
-base-13h.
+verdict. The release bars (`make release`) pass on base-13h for both revisions (SIGNOFF PASS,
+A0 29 checks and B1 30, the record within 2% of `runs/signoff.csv`). Release 1.0 is not named
+until a clean `make signoff` gives the same verdict.
 
 The figures above are of run base-13h (`runs/signoff_base13h.rst`). Run base-13, one `make
 signoff` from a clean checkout of 9fccc9b with the RTL of the crossing mend of 11eebbd (section

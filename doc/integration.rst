@@ -467,9 +467,9 @@ the revision it is paired with. Three cases need care in B1:
   are there. This is the one case in which it is low inside a block.
 
 The interface specification, section LLR port timing, gives the complete rule. ``in_ready``
-remains a registered output. In B1 on base-13 its worst path to the pin (from the core reset
+remains a registered output. In B1 on base-13h its worst path to the pin (from the core reset
 synchronizer) has +188.3 ps of setup slack at SS, and the path from its register has +95.7 ps
-of hold slack at FF (``make b1-ready-paths``, record "Run base-13" in ``runs/``).
+of hold slack at FF (``make b1-ready-paths``, record "Run base-13h" in ``runs/``).
 
 STATUS bit 9
 ~~~~~~~~~~~~

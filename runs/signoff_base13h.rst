@@ -80,6 +80,10 @@ and GDS ended at 21:44::
     BASE XOR PASS: no difference below M1 on 18 layers
 
 B1's hold is +0.3 ps at SS and +3.1 ps at FF, on A0's endpoints, and its setup +3.5 ps at SS.
+``make b1-ready-paths``, run after the release bars, repeats base-13's figures::
+
+    worst to in_ready, setup                        188.3 ps  from u_core_reset.stage2$_DFF_PN0_/QN   (slow)
+    in_ready_q to in_ready, hold                     95.7 ps  from u_writer.in_ready_q$_SDFF_PN0_/QN  (fast)
 
 The clock reports of the finished database repeat base-13's figures (``clk`` 80.8 ps of
 register skew, latest sink 483.1 ps, ``pclk`` 45.0 ps), since no clock cell changed.
@@ -98,7 +102,5 @@ What was not run
 ----------------
 - The run is not one ``make signoff`` from a clean checkout, and its time says nothing about
   the 6-hour aim. The hold repair adds 2.5 minutes to a whole run.
-- ``make b1-ready-paths`` was not run on base-13h. The in_ready figures in the integration
-  notes are base-13's.
 - The DRC deck ran on 128 of the die's 640 windows in each sign-off, and 64,264 markers in A0
   (64,266 in B1) in 18 rules that stock blocks also break were not judged.

@@ -88,8 +88,8 @@ RTL freeze), made every step before the hold repair (`runs/signoff_base13.rst`).
 - Known weak: mutants 19 and 102 survive and 97 is set aside (17, 102 and 97 in the draw of base-10). Their changes were traced to internal state
   only, with equal port traces in every cycle, and the RTL shows why no port sees them
   (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`
-  on a clean clone of 83c8634 with an empty HOME passed in 19.9 minutes, against the
-  20-minute aim.
+  on a clean clone of e5a20dd with an empty HOME passed in 33.3 minutes, over the 20-minute
+  aim: the mutant check alone took 33 of them (19.9 minutes on 83c8634).
 
 ### RTL freeze
 

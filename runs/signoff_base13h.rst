@@ -58,9 +58,11 @@ verdict                      FAIL, 26 passed     PASS, 28 passed
 ===========================  ==================  ==================
 
 The thinnest hold is now +0.3 ps at SS in both modes, on the port path from ``scan_in[6]``
-through ``scan_in_buffer_6`` to the SI pin of lane 11's ``min2[2]``. Sign-off times it against
-the port's input budget at the mean port-register arrival, which the flow's timer does not use,
-so the flow's own figure at SS is +6.5 ps. It was +0.3 ps in base-13 as well. The own checks
+through ``scan_in_buffer_6`` to the SI pin of lane 11's ``min2[2]``. Sign-off refers the port's
+input delay to a register at the mean clock arrival of the finished tree (lane 11's
+``held_min[4]``), while the flow's SDC (``5_route.sdc``) keeps the one picked when it was
+written (``u_engine.u_deinterleave.slot_value[1][526]``), so the flow's own hold figure at SS is
++6.5 ps. It was +0.3 ps in base-13 as well. The own checks
 passed 68 of 68 items (SLVT 236 of 115,242 cells, 0.20%).
 
 B1 sign-off

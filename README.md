@@ -85,6 +85,10 @@ RTL freeze), made every step before the hold repair (`runs/signoff_base13.rst`).
   the tree's estimate misses by about 50 ps.
 - Open, flow: the B1 route repair moves corner spacing markers at the west pin edge from pass
   to pass rather than converge; its check was clean at pass 8 on base-11, pass 4 on base-13 and base-13h, and pass 2 on base-10g.
+- Known weak: the flow's SDC refers each port budget to the register picked when it was
+  written, and sign-off to the register at the mean arrival of the finished tree, so port
+  paths are timed differently. On base-13h the hold from `scan_in[6]` reads +6.5 ps at SS in
+  the flow and +0.3 ps in sign-off, and the hold repair does not see that margin.
 - Known weak: mutants 19 and 102 survive and 97 is set aside (17, 102 and 97 in the draw of base-10). Their changes were traced to internal state
   only, with equal port traces in every cycle, and the RTL shows why no port sees them
   (`runs/mutant_survivors.rst`). The bench does not compare outputs in idle cycles, and from an all-ones start the RTL's descriptor queue assertion fires at time 0. `.ci/run`

@@ -180,25 +180,27 @@ Job port timing
 The descriptor queue holds two jobs that the writer has not finished. For a descriptor,
 ``job_ready`` is high when the queue has room, the core has been out of reset for a cycle and
 the core's copy of the job enable is set. When the queue is full, ``job_ready`` rises at the
-edge at which the oldest job leaves it:
+edge at which the oldest job leaves it. Jobs leave in the order their descriptors were taken,
+each at the latest of the edges that the rows for it give:
 
-==========================================  ===================================================
-oldest job                                  leaves at
-==========================================  ===================================================
-legal                                       the edge after the one that takes its ``in_last``
-                                            beat
-B1, ``in_last`` beat taken ahead of its     the sixth edge after the one that takes the
-descriptor                                  descriptor
-B1, ``in_last`` beat taken ahead of its     the third edge after the one that frees the buffer
-buffer
-B1, polar, ``in_last`` beat taken ahead of  the fourth edge after the one that takes the last
-its mask                                    mask beat
-illegal                                     the second edge after the one that frees a buffer
-                                            for it, or the fifth after the one that takes its
-                                            descriptor when a buffer is free then
-illegal, polar                              the third edge after the one that takes its last
-                                            mask beat
-==========================================  ===================================================
+===================  ==========================================================================
+job                  edge
+===================  ==========================================================================
+every job            the edge after the one at which the job ahead of it leaves
+legal                the edge after the one that takes its ``in_last`` beat
+legal, B1            the sixth edge after the one that takes its descriptor
+legal, B1            the third edge after the one that frees a buffer for it
+legal polar, B1      the fourth edge after the one that takes its last mask beat
+illegal              the fifth edge after the one that takes its descriptor
+illegal              the second edge after the one that frees a buffer for it
+illegal polar        the third edge after the one that takes its last mask beat
+===================  ==========================================================================
+
+A buffer is freed at the edge that loads a status beat into the output register, and free
+buffers go to the jobs in queue order. In A0 a legal job always leaves at the edge after its
+``in_last`` beat. The three B1 rows give a later edge only when B1 takes the ``in_last`` beat
+less than five edges after the descriptor, two after the edge that frees the buffer or three
+after the last mask beat.
 
 A polar job's mask beats are taken once its block has a channel buffer, so they never meet an
 LLR write, and ``job_ready`` then stays high until all 16 are taken. Until then the job port
